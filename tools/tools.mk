@@ -1,0 +1,12 @@
+# TOOL COMMANDS
+
+# Synthesis: gatesyn with its Tcl script form.
+SYNTHESIZE = gatesyn tools/synth.tcl
+
+# Layout: laypnr takes OpenROAD's Tcl, one stage script per call.
+LAYOUT = laypnr -no_splash -threads $(THREADS) -exit
+export FLOW_HOOKS = tools/layout_hooks.tcl
+
+# Equivalence: eqcheck runs a job file made from tools/eqcheck.yml.in.
+EQUIVALENCE = eqcheck --config
+include tools/eqcheck.mk
