@@ -1,0 +1,16 @@
+// Integrated clock gate with a scan enable, built from the kit's ICG cell.
+module dpc_clock_gate (
+  input  logic clk,
+  input  logic enable,
+  input  logic scan_en,
+  output logic gclk
+);
+
+  ICGx1_ASAP7_75t_R u_icg (
+    .ENA (enable),
+    .SE  (scan_en),
+    .CLK (clk),
+    .GCLK(gclk)
+  );
+
+endmodule
