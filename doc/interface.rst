@@ -30,7 +30,7 @@ Parameters
 ==================== ======= ==================================================
 name                 value   meaning
 ==================== ======= ==================================================
-``ENTRIES_PER_DEST`` 64      entries per destination (``E``)
+``ENTRIES_PER_DEST`` 40      entries per destination (``E``)
 ``POSTED_RESERVE``   8       entries of each destination that only posted writes can take
 ``HOLD_CYCLES``      128     least time a claimed entry is held before reuse
 ``CPL_DEPTH``        8       completion queue depth
@@ -41,9 +41,10 @@ Ports
 -----
 
 All ports are synchronous to ``clk`` except the ring and reset ports.
-Every input is registered inside the unit before any logic, and every
-output comes straight from a register, except that the reset gates the
-ready and valid outputs (see `Resets`_).
+Every input is registered inside the unit before any logic, except the
+ring frame, which passes one register stage from ``ring_in_*`` to
+``ring_out_*``. Every output comes straight from a register, except that the
+reset gates the ready and valid outputs (see `Resets`_).
 
 Station links (west edge, one set per station k = 0 to 3)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -60,7 +61,7 @@ port                     dir   width meaning
 ``st{k}_grant_valid``    out   1     one grant for each request taken, in order
 ``st{k}_grant_status``   out   2     outcome of the request (table below)
 ``st{k}_grant_dest``     out   4     destination port of the request
-``st{k}_grant_entry``    out   6     entry index, valid with status ``RECORDED``
+``st{k}_grant_entry``    out   6     entry index with status ``RECORDED``, else 0
 ``st{k}_purge_valid``    out   1     a logged posted write of this station was purged
 ``st{k}_purge_dest``     out   4     its destination port
 ``st{k}_purge_entry``    out   6     its entry index
@@ -361,6 +362,11 @@ and counted, so a retried ring access is harmless. Requests from and to p
 are recorded again from the cycle after ``port_block[p]`` falls, except
 those taken while p was contained (rule 2).
 
+These conditions keep the scrubbing rule of *Moats and Drawbridges: An
+Isolation Primitive for Reconfigurable Hardware Based Systems*, section 3.5
+(Effective Scrubbing and Reuse of Reconfigurable Hardware): nothing of the
+old traffic, in either direction, reaches the recovered link.
+
 Where requests meet
 -------------------
 
@@ -409,10 +415,11 @@ A request frame whose ``node`` equals ``RING_NODE`` is taken off the ring
 and its slot goes out empty (``ring_out_valid`` low). The access is carried
 out in the ``clk`` domain. Its response, with the same ``node``, ``addr``
 and ``write``, ``resp`` set, the status and (for a read) the data, goes out
-in the first empty slot after the access completes, about 8 ring cycles
-after the request. All other frames pass unchanged. A request for this
-node that arrives while one is being served is answered in its own slot
-with status ``BUSY`` and is not carried out.
+in the first empty slot after the access completes, 5 to 7 ring cycles
+after the request when slots are free. All other frames pass unchanged. A
+request for this node that arrives while one is being served is answered
+in its own slot with status ``BUSY`` and is not carried out. Write
+responses, bad-address and ``BUSY`` responses carry data 0.
 
 Registers
 ~~~~~~~~~
@@ -427,8 +434,8 @@ addr    name                 access fields
 0x01    ``CONTAINED``        RO/W1C [15:0] contained set; write 1 to request recovery
 0x02    ``RECOVERY_PENDING`` RO     [15:0] recovery requested and not yet taken effect
 0x03    ``TRIGGERED``        RO     [15:0] contained by its own trigger, until recovered
-0x04    ``DRAIN_CYCLES``     RW     [11:0] drain time, reset 64; values below 16 act as 16
-0x05    ``CPL_TIMEOUT``      RW     [15:0] completion timeout in units of 256 cycles, reset 4096; 0 acts as 1
+0x04    ``DRAIN_CYCLES``     RW     [11:0] drain time, reset 64; values below 16 act as 16, reads return the value written
+0x05    ``CPL_TIMEOUT``      RW     [15:0] completion timeout in units of 256 cycles, reset 4096; 0 acts as 1, reads return the value written
 0x06    ``STATUS``           RO     [3:0] purge pass running or waiting, by station; [4] UR engine busy; [5] entries on hold; [6] completion queue not empty
 0x08+k  ``REFUSED_k``        RO     [15:0] refused posted writes of station k
 0x0C+k  ``STALE_k``          RO     [15:0] stale releases of station k
@@ -467,8 +474,9 @@ Core reset alone (``rst_n``)
   asserts. After reset every port is contained, with no trigger recorded,
   until software recovers it. Every entry, counter and log slot is free.
 * Registers take their reset values. A ring access that was crossing to the
-  core when the reset came is carried out after the reset ends, on the
-  reset state.
+  core and not yet carried out when the reset came is carried out after the
+  reset ends, on the reset state. One that the core had already carried out
+  is not repeated, and its response keeps the answer from before the reset.
 
 Ring reset alone (``ring_rst_n``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -478,8 +486,9 @@ Ring reset alone (``ring_rst_n``)
 * The core runs on. Containment, entries and registers are kept.
 * A ring access that was crossing when the reset came may or may not be
   carried out in the core. No response is sent for it. After the reset, the
-  ring node waits until the crossing has settled before it takes a new
-  request.
+  ring node takes a new request at once, and passes it to the core when the
+  crossing has settled, so the access in the first cycle after the reset is
+  served.
 
 Minimum lengths
 ~~~~~~~~~~~~~~~

@@ -1,0 +1,119 @@
+Design review
+=============
+
+The plan was reviewed twice before design work, each time by reviewers who
+had only the requirements and the plan. Each finding below was shown with a
+failing case, and the plan was fixed before the RTL was written. The last
+column names the bench run (``+test=NAME``) or the layout run that covers
+it. Findings DR-01 to DR-14 come from the first round, SR-1 to SR-6 from the
+second.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 6 40 30 18
+
+   * - ID
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - DR-01
+     - high
+     - Four stations send reads to a contained port. Four refused URs per cycle plus the UR walk enter one queue that drains one per cycle.
+     - The grant reports ``UNSUPPORTED`` and the station answers refused requests itself. The completion queue is fed by the UR engine alone.
+     - ``ur``
+   * - DR-02
+     - high
+     - A read recorded in the cycle before the stations see the containment is missed by a one-time walk, and a release in flight loses the read port to the walk, so the requester gets two completions.
+     - The engine serves set non-posted bits, not a list, after a stated drain time. Release and engine alternate on a bank's read port. All frees of one entry are resolved in its freelist.
+     - ``ur`` (arrival sweep from 8 cycles before to 8 after the trigger)
+   * - DR-03
+     - high
+     - A posted write recorded in the window increments its counter two cycles after the containment, so propagation takes two or three cycles.
+     - The fold also reads the posted pairs in stage W (``pending``).
+     - ``contain`` (window sweep, 15-step chain)
+   * - DR-04
+     - high
+     - A purge frees an entry while its release is in R, D or M. The entry is reused and the old release frees it again, and the counter wraps.
+     - Every free cancels the releases in flight on the same handle. A claim beats a release in the same cycle.
+     - ``purge`` (each cycle offset), end-of-run empty check in every run
+   * - DR-05
+     - high
+     - Port 1 with a read outstanding at healthy port 12 is recovered, and the late completion reaches the recovered link.
+     - Recovery waits for the source's non-posted count, the destination's non-posted entries and the purge passes.
+     - ``recovery`` with ``cpl_ready`` held low
+   * - DR-06
+     - high
+     - Log records retire out of order, so a ring buffer stalls behind one slow write.
+     - Log slots come from a 256-bit free bitmap, the next slot prepared a cycle ahead.
+     - ``purge`` (one write held for 2,000 cycles at full rate)
+   * - DR-07
+     - high
+     - Two ports with reads outstanding to each other and posted writes at their heads deadlock.
+     - A non-posted request with no non-posted entry left gets ``RETRY``. Eight entries of each destination are for posted writes only.
+     - ``deadlock``
+   * - DR-08
+     - high
+     - A core reset during a purge pass drops the block bits, and a ready with synchronous reset takes a transfer on the asserting edge.
+     - The core reset fails closed (all ports contained) and gates the ready and valid outputs.
+     - ``reset_core``
+   * - DR-09
+     - medium
+     - A repeated recovery write after a lost ring response clears live state of a port that carries traffic.
+     - Recovery is write-one-to-clear of the contained bit, ignored and counted for a port that is not contained.
+     - ``recovery`` (ring reset in each cycle of the write)
+   * - DR-10
+     - high
+     - Four banks with 14 um channels need 176.4 um against a 168 um core, and the cell area was underestimated.
+     - Banks abut in pairs. Every macro gap is 0 or at least 14 um. The core is sized from the synthesis figure.
+     - floorplan check in CI, global-route overflow
+   * - DR-11
+     - medium
+     - A custom trunk over dozens of unbalanced gated branches gave 84 ps of skew.
+     - Trunk to a centre tap and an H-tree, gates at equal depth, every gated net balanced.
+     - clock tree trial on the placed netlist
+   * - DR-12
+     - medium
+     - The IR run fed along every M7 strap reads a drop several times too small.
+     - Supply pins at the strap ends on the edges, and the IR run fed there.
+     - sign-off IR run with edge sources
+   * - DR-13
+     - medium
+     - Removing only M8, M9, V7 and V8 leaves V9, Pad and via rules that name removed layers.
+     - The technology script removes every layer above M7 with its vias and rules and checks the result.
+     - technology check, seen to fail on the stock LEF
+   * - DR-14
+     - low
+     - A log append and the first read of a purge pass collide on the single-port log.
+     - A pass starts one cycle after the last append.
+     - ``purge``
+   * - SR-1
+     - high
+     - A port contained only by propagation has reads to the failed port. The plan dropped the URs for contained requesters, so the healthy device waits out its completion timeout.
+     - UR completions go out whatever the requester's state. A blocked port still takes completions while its link is up.
+     - ``ur``
+   * - SR-2
+     - high
+     - A contained port's read to a healthy port is never completed. Its non-posted count stays at 1 and its recovery waits for ever.
+     - After a completion timeout the engine frees the source's remaining non-posted entries and sends discard notices to their destinations.
+     - ``recovery``
+   * - SR-3
+     - high
+     - A UR queued before its requester is contained reaches the queue head while the port is blocked, or reaches the recovered link.
+     - The switch always takes completions. Recovery of a port waits until no record for it is in the engine or the queue.
+     - ``ur``, ``recovery``
+   * - SR-4
+     - high
+     - The late release of a purged write matches a new write that reused the entry with the same requester ID and tag, and frees it.
+     - Entries freed by anything but their release are held for at least 128 cycles, and the switch presents no release later than 100 cycles after the notice.
+     - ``purge``
+   * - SR-5
+     - high
+     - A request waiting in the unit across a full containment and recovery of its destination is recorded after the recovery.
+     - Each waiting request keeps a sticky refuse bit. Stations refuse the requests they hold in the same way.
+     - ``recovery``
+   * - SR-6
+     - high
+     - An asynchronously asserted reset drops ``req_ready`` inside the station's setup window.
+     - Both resets assert and release on clock edges, and the synchronized reset gates the outputs.
+     - ``reset_core``, ``reset_min``
