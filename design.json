@@ -35,8 +35,22 @@
     ],
     "inc": ["tb"],
     "data": [],
-    "seconds": null,
-    "plusargs": []
+    "seconds": 20,
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=workload",
+      "+test=contain",
+      "+test=ur",
+      "+test=purge",
+      "+test=recovery",
+      "+test=ring",
+      "+test=reset_core",
+      "+test=reset_ring",
+      "+test=reset_min",
+      "+test=deadlock",
+      "+test=random +seed=1",
+      "+test=random +seed=2"
+    ]
   },
   "spec": "doc/interface.rst",
   "model": null,
