@@ -507,16 +507,26 @@ domains: the access in the first cycle after either reset ends is served.
 Obligations of the switch
 -------------------------
 
-The unit's guarantees hold when the stations and ports keep these rules.
+The unit's guarantees hold when the stations and ports keep these rules. The
+protocol models (``model/``) found the second, third and last of them
+necessary: without each, a counterexample shows a requester answered twice,
+or old traffic reaching a recovered port.
 
 * A release is presented once for each recorded request, unless the entry
   was purged, served by a UR completion or discard notice, or recovered.
   No release for such an entry is presented later than 100 cycles after the
-  purge notice or the record on ``cpl_*`` that named it.
+  purge notice or the record on ``cpl_*`` that named it. The unit takes a
+  presented release within 6 cycles and applies it within 6 cycles after
+  that, so every such release meets the hold of ``HOLD_CYCLES``.
 * Within ``DRAIN_CYCLES - 16`` cycles of ``port_block[p]`` rising, the
-  switch forwards nothing more that arrives from port p's link and sends no
-  more requests to it, so no release for an entry of destination p is
-  presented after the drain time.
+  switch forwards nothing more that arrives from port p's link, and every
+  release for an entry of destination p has been taken by the unit. A
+  completion from p whose release cannot be taken by then is discarded,
+  and the UR completion answers its request instead.
+* When the switch stops sending to a blocked port, it discards every
+  request that it holds for that port and never sends it later, also not
+  after a recovery. The UR completion answers a read, the purge notice
+  covers a posted write.
 * A blocked port still takes completions, UR completions included, while
   its link is up. The station discards them if the link is down.
   ``cpl_ready`` never waits on containment.
@@ -524,6 +534,8 @@ The unit's guarantees hold when the stations and ports keep these rules.
   ``RETRY``) is not presented if its source or destination was blocked at
   any time while it was held. The station refuses it itself.
 * On a purge notice, the switch discards the named posted write wherever
-  it is.
-* The switch asserts ``rst_n`` only together with abandoning every
-  transfer that is in flight on the unit's links.
+  it is. A discard notice for a request whose completion was already
+  forwarded is dropped by the station.
+* The switch asserts ``rst_n`` only together with discarding every peer
+  request that it holds and every completion for a request taken before
+  the reset, and abandoning every transfer in flight on the unit's links.

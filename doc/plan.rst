@@ -157,8 +157,12 @@ when the fold first sees the containment.
 Purge scan (station k)
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The log keeps a 256-bit valid bitmap in flops, set by an append, cleared by
-the release or purge of its write. The next free slot is prepared a cycle
+The log keeps a 256-bit valid bitmap in flops. A slot's bit is set when
+stage A takes the slot, like ``busy``, and cleared by the release or purge
+of its write. Setting it at the append instead lets the next slot be
+prepared from a bitmap that still shows the slot free, so two writes can
+share it, and a write in W when its destination is contained then starts
+no purge pass (both found by the pipeline model). The next free slot is prepared a cycle
 ahead, like ``next_entry``. When the contained set grows and the station
 has a valid slot, the station raises a pause that stops posted writes in A.
 When no append is left in W or in the log's input register, the pass
