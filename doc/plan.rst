@@ -112,6 +112,13 @@ free of its own destinations (its own releases, the purges of all four
 stations, the UR engine's claims, a recovery). A cancelled release is stale
 when it reaches M.
 
+A new record also cancels the releases of its handle. A release whose read
+is not later than the macro write of a new record sees the old word, which
+can match the release while the entry is already busy with the new record.
+Such a release is in R, D or M while the write sits in the bank's input
+register, so the station compares that register with the handles in R, D
+and M and cancels the ones it names.
+
 Release timing: a release taken at edge e0 is in A in the cycle after e0
 and, if not kept waiting for the read port, frees its entry at the fourth
 edge after e0.
@@ -217,7 +224,10 @@ in scan mode. All other flops have a synchronous reset or none, since the
 kit has no scan flop with an asynchronous reset. The ready and valid
 outputs are gated with the synchronized reset, which changes only at clock
 edges, so an output never changes inside a cycle. ``port_block`` is the
-OR of the block register and the synchronized reset.
+OR of the block register and the synchronized reset. The second flop of the
+synchronizer is built twice from the first. One copy resets the flops and
+the other gates the outputs alone, so that the output paths do not wait
+behind the reset tree of every flop.
 
 The ring node and the core registers exchange a request and an acknowledge
 level across the clocks, each through ``dpc_sync``. The ring side holds the
@@ -230,4 +240,8 @@ a new request. Nothing else crosses.
 Clock gates (``dpc_clock_gate``, test enable on ``scan_en``) sit on the
 station pipelines, the per-destination freelist state and the log valid
 bitmaps. Every gated register has its enable term in the gate's enable, so
-the gate changes no function.
+the gate changes no function. A freelist gate opens on terms taken from
+registers: a request in A for its destination, a release or UR decision in
+M that names it, a purge check that names it, the last cycle of the hold
+timer and a pending recovery. These cover the allocation, claims, hold
+expiry and scrub, which arrive late in the cycle.

@@ -89,20 +89,24 @@ module dpc
 
   // RESETS
   logic rst;
+  logic rst_outputs;
   logic ring_rst;
+  logic ring_rst_outputs;
 
   dpc_reset_sync u_rst_core (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .scan_mode (scan_mode),
-    .rst       (rst)
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .scan_mode   (scan_mode),
+    .rst         (rst),
+    .rst_outputs (rst_outputs)
   );
 
   dpc_reset_sync u_rst_ring (
-    .clk       (ring_clk),
-    .rst_n     (ring_rst_n),
-    .scan_mode (scan_mode),
-    .rst       (ring_rst)
+    .clk         (ring_clk),
+    .rst_n       (ring_rst_n),
+    .scan_mode   (scan_mode),
+    .rst         (ring_rst),
+    .rst_outputs (ring_rst_outputs)
   );
 
   assign scan_out = '0;
@@ -122,6 +126,7 @@ module dpc
   logic [3:0][3:0] purge_dest;
   logic [3:0][5:0] purge_entry;
 
+  logic [3:0] head_valid;
   logic [3:0] write_req;
   logic [3:0][3:0] write_dst;
   logic [3:0] write_np;
@@ -192,7 +197,6 @@ module dpc
   logic [15:0] release_accept;
   logic [15:0] alloc;
   logic [15:0] alloc_np;
-  logic [15:0] alloc_ask;
 
   // BANK SIGNALS
   logic [7:0] bank_wen;
@@ -201,6 +205,8 @@ module dpc
   logic [7:0] bank_ren;
   logic [7:0][6:0] bank_raddr;
   logic [7:0][63:0] bank_rdata;
+  logic [7:0] bank_written;
+  logic [7:0][6:0] bank_written_addr;
 
   // UR ENGINE AND QUEUE SIGNALS
   logic ur_read_req;
@@ -220,6 +226,7 @@ module dpc
   logic [5:0] ur_claim_entry;
   logic [3:0] ur_claim_src;
   logic hold_expire;
+  logic hold_due;
   logic hold_active;
   logic ur_busy;
   logic ur_inc;
@@ -254,43 +261,43 @@ module dpc
   assign rel_valid[3] = st3_rel_valid;
   assign rel_desc[3] = st3_rel_desc;
 
-  assign st0_req_ready = req_ready[0] & ~rst;
-  assign st0_rel_ready = rel_ready[0] & ~rst;
-  assign st0_grant_valid = grant_valid[0] & ~rst;
+  assign st0_req_ready = req_ready[0] & ~rst_outputs;
+  assign st0_rel_ready = rel_ready[0] & ~rst_outputs;
+  assign st0_grant_valid = grant_valid[0] & ~rst_outputs;
   assign st0_grant_status = grant_status[0];
   assign st0_grant_dest = grant_dest[0];
   assign st0_grant_entry = grant_entry[0];
-  assign st0_purge_valid = purge_valid[0] & ~rst;
+  assign st0_purge_valid = purge_valid[0] & ~rst_outputs;
   assign st0_purge_dest = purge_dest[0];
   assign st0_purge_entry = purge_entry[0];
 
-  assign st1_req_ready = req_ready[1] & ~rst;
-  assign st1_rel_ready = rel_ready[1] & ~rst;
-  assign st1_grant_valid = grant_valid[1] & ~rst;
+  assign st1_req_ready = req_ready[1] & ~rst_outputs;
+  assign st1_rel_ready = rel_ready[1] & ~rst_outputs;
+  assign st1_grant_valid = grant_valid[1] & ~rst_outputs;
   assign st1_grant_status = grant_status[1];
   assign st1_grant_dest = grant_dest[1];
   assign st1_grant_entry = grant_entry[1];
-  assign st1_purge_valid = purge_valid[1] & ~rst;
+  assign st1_purge_valid = purge_valid[1] & ~rst_outputs;
   assign st1_purge_dest = purge_dest[1];
   assign st1_purge_entry = purge_entry[1];
 
-  assign st2_req_ready = req_ready[2] & ~rst;
-  assign st2_rel_ready = rel_ready[2] & ~rst;
-  assign st2_grant_valid = grant_valid[2] & ~rst;
+  assign st2_req_ready = req_ready[2] & ~rst_outputs;
+  assign st2_rel_ready = rel_ready[2] & ~rst_outputs;
+  assign st2_grant_valid = grant_valid[2] & ~rst_outputs;
   assign st2_grant_status = grant_status[2];
   assign st2_grant_dest = grant_dest[2];
   assign st2_grant_entry = grant_entry[2];
-  assign st2_purge_valid = purge_valid[2] & ~rst;
+  assign st2_purge_valid = purge_valid[2] & ~rst_outputs;
   assign st2_purge_dest = purge_dest[2];
   assign st2_purge_entry = purge_entry[2];
 
-  assign st3_req_ready = req_ready[3] & ~rst;
-  assign st3_rel_ready = rel_ready[3] & ~rst;
-  assign st3_grant_valid = grant_valid[3] & ~rst;
+  assign st3_req_ready = req_ready[3] & ~rst_outputs;
+  assign st3_rel_ready = rel_ready[3] & ~rst_outputs;
+  assign st3_grant_valid = grant_valid[3] & ~rst_outputs;
   assign st3_grant_status = grant_status[3];
   assign st3_grant_dest = grant_dest[3];
   assign st3_grant_entry = grant_entry[3];
-  assign st3_purge_valid = purge_valid[3] & ~rst;
+  assign st3_purge_valid = purge_valid[3] & ~rst_outputs;
   assign st3_purge_dest = purge_dest[3];
   assign st3_purge_entry = purge_entry[3];
 
@@ -320,6 +327,7 @@ module dpc
       .next_entry         (next_entry),
       .next_ok            (next_ok),
       .np_ok              (np_ok),
+      .head_valid         (head_valid[k]),
       .write_req          (write_req[k]),
       .write_dst          (write_dst[k]),
       .write_np           (write_np[k]),
@@ -331,6 +339,8 @@ module dpc
       .read_addr          (read_addr[k]),
       .read_grant         (read_grant[k]),
       .bank_rdata         ({bank_rdata[2*k+1], bank_rdata[2*k]}),
+      .bank_written       ({bank_written[2*k+1], bank_written[2*k]}),
+      .bank_written_addr  ({bank_written_addr[2*k+1], bank_written_addr[2*k]}),
       .release_active     (release_active[k]),
       .claim_valid        (claim_valid[k]),
       .claim_dst          (claim_dst[k]),
@@ -400,14 +410,16 @@ module dpc
   // SCOREBOARD BANKS
   for (genvar b = 0; b < 8; b++) begin : g_bank
     dpc_sb_bank u_bank (
-      .clk   (clk),
-      .rst   (rst),
-      .wen   (bank_wen[b]),
-      .waddr (bank_waddr[b]),
-      .wdata (bank_wdata[b]),
-      .ren   (bank_ren[b]),
-      .raddr (bank_raddr[b]),
-      .rdata (bank_rdata[b])
+      .clk          (clk),
+      .rst          (rst),
+      .wen          (bank_wen[b]),
+      .waddr        (bank_waddr[b]),
+      .wdata        (bank_wdata[b]),
+      .ren          (bank_ren[b]),
+      .raddr        (bank_raddr[b]),
+      .rdata        (bank_rdata[b]),
+      .written      (bank_written[b]),
+      .written_addr (bank_written_addr[b])
     );
   end
 
@@ -422,7 +434,6 @@ module dpc
     .write_grant   (write_grant),
     .alloc         (alloc),
     .alloc_np      (alloc_np),
-    .alloc_ask     (alloc_ask),
     .read_req      (read_req),
     .read_bank_odd (read_bank_odd),
     .read_addr     (read_addr),
@@ -445,8 +456,12 @@ module dpc
     logic [3:0] dest_purge_claim;
     logic dest_ur_claim;
 
-    // Early terms from registers only, a superset of every claim and allocation, since they open a clock gate.
-    assign activity = alloc_ask[d]
+    // Early terms from registers only, a superset of every claim, allocation, expiry and scrub, since they open a
+    // clock gate. The allocation, the expiry and the scrub themselves wait on the bank arbitration, the UR decision
+    // and the recovery conditions.
+    assign activity = (|(head_valid & {write_dst[3] == 4'(d), write_dst[2] == 4'(d), write_dst[1] == 4'(d), write_dst[0] == 4'(d)}))
+                    | hold_due
+                    | recovery_pending[d]
                     | (release_active[d/4] & (claim_dst[d/4] == 4'(d)))
                     | (ur_decide_active & (ur_claim_dst == 4'(d)))
                     | (|(purge_active & {purge_dst[3] == 4'(d), purge_dst[2] == 4'(d), purge_dst[1] == 4'(d), purge_dst[0] == 4'(d)}));
@@ -535,7 +550,7 @@ module dpc
     .source_np_any     (source_np_any)
   );
 
-  assign port_block = block | {16{rst}};
+  assign port_block = block | {16{rst_outputs}};
 
   // UR ENGINE AND COMPLETION QUEUE
   dpc_ur_engine u_ur (
@@ -566,6 +581,7 @@ module dpc
     .claim_entry        (ur_claim_entry),
     .claim_src          (ur_claim_src),
     .hold_expire        (hold_expire),
+    .hold_due           (hold_due),
     .hold_active        (hold_active),
     .busy               (ur_busy),
     .ur_inc             (ur_inc),
@@ -588,26 +604,27 @@ module dpc
     .cpl_ready       (cpl_ready)
   );
 
-  assign cpl_valid = cpl_valid_q & ~rst;
+  assign cpl_valid = cpl_valid_q & ~rst_outputs;
 
   // REGISTER RING
   dpc_ring_stop #(
     .NODE (RING_NODE)
   ) u_ring (
-    .ring_clk       (ring_clk),
-    .ring_rst       (ring_rst),
-    .ring_in_valid  (ring_in_valid),
-    .ring_in_frame  (ring_in_frame),
-    .ring_out_valid (ring_out_valid),
-    .ring_out_frame (ring_out_frame),
-    .clk            (clk),
-    .rst            (rst),
-    .acc_valid      (acc_valid),
-    .acc_write      (acc_write),
-    .acc_addr       (acc_addr),
-    .acc_wdata      (acc_wdata),
-    .acc_rdata      (acc_rdata),
-    .acc_status     (acc_status)
+    .ring_clk         (ring_clk),
+    .ring_rst         (ring_rst),
+    .ring_rst_outputs (ring_rst_outputs),
+    .ring_in_valid    (ring_in_valid),
+    .ring_in_frame    (ring_in_frame),
+    .ring_out_valid   (ring_out_valid),
+    .ring_out_frame   (ring_out_frame),
+    .clk              (clk),
+    .rst              (rst),
+    .acc_valid        (acc_valid),
+    .acc_write        (acc_write),
+    .acc_addr         (acc_addr),
+    .acc_wdata        (acc_wdata),
+    .acc_rdata        (acc_rdata),
+    .acc_status       (acc_status)
   );
 
   dpc_regs u_regs (

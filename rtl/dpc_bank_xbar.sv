@@ -16,7 +16,6 @@ module dpc_bank_xbar
   // allocations at the freelists
   output logic [15:0]           alloc,
   output logic [15:0]           alloc_np,
-  output logic [15:0]           alloc_ask,
 
   // reads from release stage A, station k reads banks 2k and 2k+1
   input  logic [3:0]            read_req,
@@ -81,7 +80,6 @@ module dpc_bank_xbar
     write_grant = '0;
     alloc = '0;
     alloc_np = '0;
-    alloc_ask = '0;
     for (int b = 0; b < 8; b++) begin
       write_grant = write_grant | bank_write_grant[b];
     end
@@ -89,9 +87,6 @@ module dpc_bank_xbar
       if (write_grant[k]) begin
         alloc[write_dst[k]] = 1'b1;
         alloc_np[write_dst[k]] = write_np[k];
-      end
-      if (write_req[k]) begin
-        alloc_ask[write_dst[k]] = 1'b1;
       end
     end
   end

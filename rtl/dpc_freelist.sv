@@ -5,7 +5,7 @@ module dpc_freelist
   input  logic                  clk,
   input  logic                  rst,
   input  logic                  scan_en,
-  input  logic                  activity,         // any claim or allocation may come this cycle
+  input  logic                  activity,         // any claim, allocation, expiry or scrub may come this cycle
 
   // allocation of next_entry by the bank winner
   input  logic                  alloc,
@@ -48,7 +48,7 @@ module dpc_freelist
   logic [6:0] np_count_freed;
 
   // CLOCK GATE
-  assign enable = rst | activity | hold_expire | scrub;
+  assign enable = rst | activity;
 
   dpc_clock_gate u_gate (
     .clk     (clk),
@@ -163,7 +163,7 @@ module dpc_freelist
   // CHECKS
   always_ff @(posedge clk) begin
     if (!rst) begin
-      assert (!(alloc || release_claim || purge_claim != 0 || ur_claim) || enable)
+      assert (!(alloc || release_claim || purge_claim != 0 || ur_claim || hold_expire || scrub) || enable)
         else $error("freelist changed with its clock gate closed");
       assert (!alloc || (next_ok && 32'(next_entry) < E && !busy_wide[next_entry]))
         else $error("allocation of an entry that is not free");

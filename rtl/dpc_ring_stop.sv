@@ -5,6 +5,7 @@ module dpc_ring_stop #(
   // Ring side
   input  logic        ring_clk,
   input  logic        ring_rst,
+  input  logic        ring_rst_outputs,   // copy of ring_rst for the output gating
   input  logic        ring_in_valid,
   input  logic [47:0] ring_in_frame,
   output logic        ring_out_valid,
@@ -138,7 +139,7 @@ module dpc_ring_stop #(
   end
 
   // The valid register clears one edge after ring_rst rises, so the reset also gates it.
-  assign ring_out_valid = out_valid & ~ring_rst;
+  assign ring_out_valid = out_valid & ~ring_rst_outputs;
   assign ring_out_frame = out_frame;
 
   // CORE DOMAIN

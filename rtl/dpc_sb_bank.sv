@@ -7,7 +7,9 @@ module dpc_sb_bank (
   input  logic [63:0] wdata,
   input  logic        ren,
   input  logic [6:0]  raddr,
-  output logic [63:0] rdata
+  output logic [63:0] rdata,
+  output logic        written,       // the macro writes at the end of this cycle
+  output logic [6:0]  written_addr
 );
 
   logic        macro_wen;
@@ -47,6 +49,9 @@ module dpc_sb_bank (
     .wdata_in (macro_wdata),
     .wmask_in ({64{1'b1}})
   );
+
+  assign written = macro_wen;
+  assign written_addr = macro_waddr;
 
   // READ DATA REGISTER
   always_ff @(posedge clk) begin

@@ -33,6 +33,7 @@ module dpc_station
   input  logic [15:0]           np_ok,
 
   // scoreboard write
+  output logic                  head_valid,         // a request is in stage A, decided or not
   output logic                  write_req,
   output logic [3:0]            write_dst,
   output logic                  write_np,
@@ -46,6 +47,8 @@ module dpc_station
   output logic [6:0]            read_addr,
   input  logic                  read_grant,
   input  logic [1:0][63:0]      bank_rdata,
+  input  logic [1:0]            bank_written,       // the macro writes a new record at the end of this cycle
+  input  logic [1:0][6:0]       bank_written_addr,
 
   // release claim at the freelist of claim_dst
   output logic                  release_active,     // a release is in stage M
@@ -137,7 +140,6 @@ module dpc_station
   /* verilator lint_off UNUSEDSIGNAL */
   req_desc_t head;
   /* verilator lint_on UNUSEDSIGNAL */
-  logic head_valid;
   logic head_malformed;
   logic head_refused;
   logic head_np;
@@ -240,6 +242,19 @@ module dpc_station
     end
   end
 
+  // RECORDS WRITTEN UNDER A READ
+  // A release read no later than the write of a new record of its handle sees the old word, which may match while
+  // the entry is busy with the new record. The write is in the bank's input register while that release is in R, D
+  // or M, so it cancels the release there.
+  logic [2:0] rewritten;              // R, D, M
+
+  always_comb begin
+    for (int i = 0; i < 3; i++) begin
+      rewritten[i] = bank_written[stage_rel[i].dst[1]]
+                   & (bank_written_addr[stage_rel[i].dst[1]] == {stage_rel[i].dst[0], stage_rel[i].entry});
+    end
+  end
+
   // RELEASE STAGE M
   rel_desc_t m_rel;
   /* verilator lint_off UNUSEDSIGNAL */
@@ -252,7 +267,7 @@ module dpc_station
   assign m_match = (m_data.rid == m_rel.rid) & (m_data.tag == m_rel.tag);
 
   assign release_active = stage_valid[2];
-  assign claim_valid = stage_valid[2] & ~stage_cancel[2] & m_match;
+  assign claim_valid = stage_valid[2] & ~stage_cancel[2] & ~rewritten[2] & m_match;
   assign claim_dst = m_rel.dst;
   assign claim_entry = m_rel.entry;
 
@@ -357,8 +372,8 @@ module dpc_station
       // stages R, D and M
       stage_valid <= {stage_valid[1:0], rel_pop & ~rel_malformed};
       stage_cancel[0] <= rel_cancel | held_freed[0];
-      stage_cancel[1] <= stage_cancel[0] | held_freed[1];
-      stage_cancel[2] <= stage_cancel[1] | held_freed[2];
+      stage_cancel[1] <= stage_cancel[0] | held_freed[1] | rewritten[0];
+      stage_cancel[2] <= stage_cancel[1] | held_freed[2] | rewritten[1];
       stage_rel[0] <= rel_head;
       stage_rel[1] <= stage_rel[0];
       stage_rel[2] <= stage_rel[1];

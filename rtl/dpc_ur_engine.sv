@@ -39,6 +39,7 @@ module dpc_ur_engine
   output logic [3:0]            claim_src,
 
   output logic                  hold_expire,
+  output logic                  hold_due,           // the hold may expire this cycle
   output logic                  hold_active,
   output logic                  busy,
   output logic                  ur_inc,
@@ -277,7 +278,8 @@ module dpc_ur_engine
   logic hold_restart;
 
   assign hold_restart = take | (|purge_claim) | discard_waiting;
-  assign hold_expire = hold_active & ~hold_restart & (hold_count == 8'(HOLD_CYCLES - 1));
+  assign hold_due = hold_active & (hold_count == 8'(HOLD_CYCLES - 1));
+  assign hold_expire = hold_due & ~hold_restart;
 
   always_ff @(posedge clk) begin
     if (rst) begin
