@@ -29,6 +29,10 @@ foreach dir $::env(RTL_INCLUDES) {
 read_rtl -top dpc {*}$include_options {*}$rtl_files
 
 # Registers keep their names, polarity and count, so that sign-off pairs them with the RTL and scan sees every flop.
+# The reset synchronizers keep their border, so that the scan bypass stays one mux driving one reset net,
+# which case analysis holds in functional mode. Merged into its readers, the raw reset pin reaches every flop.
+set_keep_hierarchy dpc_reset_sync
+
 set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity

@@ -7,6 +7,9 @@ SYNTHESIZE = gatesyn tools/synth.tcl
 LAYOUT = laypnr -no_splash -threads $(THREADS) -exit
 export FLOW_HOOKS = tools/layout_hooks.tcl
 
+# Four-state simulation: poppy compiles and runs a bench at once. The caller fills in @TOP@ and @FILES@, a file list.
+export SIMULATE_4STATE = poppy sim --threads 4 --seed 1 --top @TOP@ -f @FILES@
+
 # Equivalence: eqcheck runs a job file made from tools/eqcheck.yml.in.
 EQUIVALENCE = eqcheck --config
 include tools/eqcheck.mk
