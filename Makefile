@@ -21,11 +21,13 @@ kit_libs = $(foreach vt,$(1),$(foreach group,$(LIB_GROUPS),$(LIB_DIR)/asap7sc7p5
 # LVT is the main flavour and SLVT is allowed. RVT is read only for the clock gate cell that the RTL instantiates.
 export LIB_SS := $(call kit_libs,LVT SLVT,SS) $(LIB_DIR)/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib
 export LIB_FF := $(call kit_libs,LVT SLVT,FF) $(LIB_DIR)/asap7sc7p5t_SEQ_RVT_FF_nldm_220123.lib
+LIB_TT := $(call kit_libs,LVT SLVT,TT) $(LIB_DIR)/asap7sc7p5t_SEQ_RVT_TT_nldm_220123.lib
 export MACRO_LIBS := $(LIB_DIR)/fakeregfile_128x64.lib $(LIB_DIR)/fakeram7_256x34.lib
 export CELL_LEFS := $(foreach vt,L SL R,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 export MACRO_LEFS := $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef $(PLATFORM_DIR)/lef/fakeram7_256x34.lef
 export TECH_LEF := $(BUILD)/tech/asap7_7m.lef
 LAYER_PROPERTIES := $(PLATFORM_DIR)/KLayout/asap7.lyp
+CELL_GDS := $(foreach vt,L SL R,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
 # Fractional-drive cells crowd the pins; scan flops and clock gates come only from scan insertion and the RTL;
 # DFFHQx4 has no scan twin; the design has no falling-edge flop or latch.
@@ -53,7 +55,8 @@ define stamp
 endef
 
 FORCE:
-.PHONY: FORCE all tech tech-check tech-check-selftest synth floorplan place cts-trial check-floorplan check-straps check-vt \
+.PHONY: FORCE all tech tech-check tech-check-selftest synth floorplan place cts route eco gds views signoff check-clock check-clock-routed check-clock-selftest \
+        check-vt-final check-floorplan check-straps check-vt \
         equivalence early clean power-sources
 
 all: place
@@ -98,7 +101,7 @@ $(NETLIST): $(STAMPS)/synth.sha | $(TECH_LEF)
 
 # stage NAME, SCRIPT, INPUT DATABASE, OTHER INPUTS
 define layout_stage
-$(STAMPS)/$(1).sha: FORCE | $(3)
+$(STAMPS)/$(1).sha: FORCE $(4) | $(3)
 	$$(call stamp,$(1),$(3) $(2) $(4) flow/libraries.tcl flow/open.tcl tech/rc.tcl $(SDC) $(FLOW_HOOKS))
 
 $(RESULTS)/$(1).odb: $(STAMPS)/$(1).sha | $(3)
@@ -112,10 +115,72 @@ $(eval $(call layout_stage,4_scan,flow/scan_swap.tcl,$(RESULTS)/3_pdn.odb,))
 $(eval $(call layout_stage,5_place,flow/place.tcl,$(RESULTS)/4_scan.odb,flow/scan_stitch.tcl))
 $(eval $(call layout_stage,6_repair,flow/repair.tcl,$(RESULTS)/5_place.odb,))
 $(eval $(call layout_stage,7_cts,flow/cts.tcl,$(RESULTS)/6_repair.odb,))
+$(eval $(call layout_stage,8_grt,flow/global_route.tcl,$(RESULTS)/7_cts.odb,))
+$(eval $(call layout_stage,9_route,flow/detail_route.tcl,$(RESULTS)/8_grt.odb,))
+$(eval $(call layout_stage,10_fill,flow/fill.tcl,$(RESULTS)/9_route.odb,))
+
+# The ECO stage repairs what sign-off's own parasitics show on the filled database, and gives the final layout.
+SLACK_REPORT := $(BUILD)/signoff/slack/report.json
+export ECO_SPEF := $(BUILD)/signoff/slack/parasitics/CORNER.spef
+
+$(SLACK_REPORT): $(RESULTS)/10_fill.odb
+	signoff run signoff/dpc.toml --only slack,electrical -D layout=10_fill --out $(BUILD)/signoff/slack > $(BUILD)/signoff/slack.log 2>&1 || true
+	@test -f $@ || { tail -20 $(BUILD)/signoff/slack.log; exit 1; }
+	@tail -3 $(BUILD)/signoff/slack.log
+
+$(eval $(call layout_stage,final,flow/eco.tcl,$(RESULTS)/10_fill.odb,$(SLACK_REPORT)))
 
 floorplan: $(RESULTS)/3_pdn.odb
 place: $(RESULTS)/6_repair.odb
-cts-trial: $(RESULTS)/7_cts.odb
+cts: $(RESULTS)/7_cts.odb
+route: $(RESULTS)/10_fill.odb
+eco: $(RESULTS)/final.odb
+
+# GDS
+
+# The kit's SRAM macros have no layout, so their cells stay empty; sign-off takes them as black boxes.
+gds: $(RESULTS)/final.gds
+
+$(RESULTS)/final.gds: $(RESULTS)/final.odb scripts/merge_gds.py
+	$(PYTHON_KLAYOUT) scripts/merge_gds.py $@ $(RESULTS)/final.def --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) \
+	    --gds $(CELL_GDS) --allow-empty 'fake.*' > $(RESULTS)/gds.log 2>&1 || { tail -5 $(RESULTS)/gds.log; exit 1; }
+	@tail -1 $(RESULTS)/gds.log
+
+# HAND-OFF VIEWS
+
+export VIEWS := $(BUILD)/views
+VIEW_FILES := $(foreach corner,SS TT FF,$(VIEWS)/dpc_$(corner).lib) $(VIEWS)/dpc.lef $(VIEWS)/dpc.gds $(VIEWS)/dpc.v \
+    $(VIEWS)/dpc.sdc $(VIEWS)/dpc.png
+
+views: $(VIEW_FILES)
+
+# The timing models are written from a copy of the constraints without the driving cell of the inputs, which
+# would otherwise count into every arc of the model.
+$(VIEWS)/dpc_views.sdc: $(SDC)
+	@mkdir -p $(dir $@)
+	grep -v '^set_driving_cell' $< > $@
+
+$(VIEWS)/dpc_%.lib: $(RESULTS)/final.odb $(VIEWS)/dpc_views.sdc flow/views.tcl
+	VIEW_CORNER=$* VIEW_LIBS="$(LIB_$*)" VIEW_SDC=$(VIEWS)/dpc_views.sdc DPC_MODE=func \
+	    $(LAYOUT) flow/views.tcl > $(VIEWS)/dpc_$*.log 2>&1 || { tail -20 $(VIEWS)/dpc_$*.log; exit 1; }
+
+# The SS session writes the abstract too.
+$(VIEWS)/dpc.lef: $(VIEWS)/dpc_SS.lib
+
+$(VIEWS)/dpc.gds: $(RESULTS)/final.gds
+	cp $< $@
+
+$(VIEWS)/dpc.v: $(RESULTS)/final.odb
+	cp $(RESULTS)/final.v $@
+
+$(VIEWS)/dpc.sdc: $(SDC)
+	@mkdir -p $(dir $@)
+	cp $< $@
+
+$(VIEWS)/dpc.png: $(RESULTS)/final.odb scripts/picture.tcl
+	@mkdir -p $(dir $@)
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(RESULTS)/final.def PICTURE=$@ \
+	    openroad -no_splash -exit scripts/picture.tcl > $(VIEWS)/picture.log 2>&1 || { tail -5 $(VIEWS)/picture.log; exit 1; }
 
 # CHECKS
 
@@ -130,9 +195,32 @@ check-straps: $(RESULTS)/3_pdn.odb
 check-vt: $(RESULTS)/6_repair.odb
 	python3 scripts/check_vt.py $(RESULTS)/6_repair.def
 
+check-vt-final: $(RESULTS)/final.odb
+	python3 scripts/check_vt.py $(RESULTS)/final.def
+
+# Insertion and skew of clk: the tree as built on placement estimates, and the routed tree on sign-off's parasitics.
+check-clock: $(RESULTS)/7_cts.odb
+	set -o pipefail; CLOCK_DB=$(RESULTS)/7_cts.odb $(LAYOUT) scripts/clock_tree.tcl 2>&1 | grep -E '^(CLOCK|FAIL|clock tree)'
+
+check-clock-routed: $(RESULTS)/final.odb
+	set -o pipefail; CLOCK_DB=$(RESULTS)/final.odb CLOCK_SPEF=$(BUILD)/signoff/full/parasitics/CORNER.spef \
+	    $(LAYOUT) scripts/clock_tree.tcl 2>&1 | grep -E '^(CLOCK|FAIL|clock tree)'
+
+# The check must fail on the same tree with a skew limit under the measured skew.
+check-clock-selftest: $(RESULTS)/7_cts.odb
+	@if CLOCK_DB=$(RESULTS)/7_cts.odb CLOCK_MAX_SKEW=20 $(LAYOUT) scripts/clock_tree.tcl > $(BUILD)/clock_selftest.log 2>&1; then \
+	    echo "clock check passed a 20 ps skew limit"; exit 1; fi
+	@grep -E '^(FAIL|clock tree)' $(BUILD)/clock_selftest.log
+	@echo "clock check self-test passed: the lowered limit was refused"
+
 # The [power] feed points of signoff/dpc.toml, from the supply pins of the grid.
 power-sources: $(RESULTS)/3_pdn.odb
 	@$(PYTHON_ODB) scripts/power_sources.py $(RESULTS)/3_pdn.def $(CHECK_LEFS) 2>/dev/null | grep -v '^\[\|ORD-0039'
+
+# No control output is unknown after reset in a four-state run, and a copy of the RTL without one reset is refused.
+.PHONY: xcheck
+xcheck:
+	scripts/xcheck
 
 # EQUIVALENCE
 
@@ -143,5 +231,29 @@ power-sources: $(RESULTS)/3_pdn.odb
 early: $(RESULTS)/6_repair.odb
 	signoff run signoff/dpc.toml --early $(RESULTS)/6_repair.def --out $(BUILD)/signoff/dpc.early
 
+# SIGN-OFF, FULL
+
+# From a clean checkout this builds every stage to the GDS, then runs sign-off and our own checks. It takes 20
+# minutes and up to 36 GB at this size, so no other large job should run beside it. Our checks run even where
+# sign-off fails, and the target fails if any of them does.
+signoff: $(RESULTS)/final.gds
+	signoff run signoff/dpc.toml -j 4 --out $(BUILD)/signoff/full > $(BUILD)/signoff/full.log 2>&1; \
+	    echo $$? > $(BUILD)/signoff/full.status
+	@tail -1 $(BUILD)/signoff/full.log
+	$(MAKE) --no-print-directory check-clock-routed check-floorplan check-straps check-vt-final tech-check
+	@test "$$(cat $(BUILD)/signoff/full.status)" = 0
+
 clean:
 	rm -rf $(RESULTS) $(BUILD)/tech $(BUILD)/signoff
+
+# CONTINUOUS INTEGRATION
+
+include ci.mk
+
+# PROTOCOL MODELS
+# Outside CI; the model checker comes from the distribution's packages.
+
+.PHONY: model
+model:
+	command -v rumur >/dev/null || { apt-get update -q && apt-get install -y -q rumur; }
+	$(MAKE) -C model BUILD=$(abspath $(BUILD))/model

@@ -132,6 +132,12 @@ if {$dpc_mode eq "func"} {
     set_output_delay {*}$ring_outside -max 4000 [get_ports {scan_out[7]}]
 }
 
+# Layout leaves scan_en free so that both the functional and the shift paths are timed at the functional clock.
+if {$dpc_mode eq "layout"} {
+    set_input_delay {*}$core_outside -min 0 [get_ports scan_en]
+    set_input_delay {*}$core_outside -max 500 [get_ports scan_en]
+}
+
 # RESETS
 
 # rst_n is asserted asynchronously and released through the core reset synchronizer, so only its latest arrival is bounded.

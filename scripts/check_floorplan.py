@@ -355,7 +355,7 @@ def check_layers(db, block):
                 if not shape.isVia() and shape.getTechLayer().getName() not in routing:
                     fail(f"special wire of {net.getName()} on {shape.getTechLayer().getName()}")
     flow_layers = []
-    for path in ("flow/floorplan.tcl", "flow/place.tcl", "flow/repair.tcl", "flow/cts.tcl"):
+    for path in ("flow/floorplan.tcl", "flow/place.tcl", "flow/repair.tcl", "flow/cts.tcl", "flow/global_route.tcl"):
         with open(path) as handle:
             flow_layers += re.findall(r"set_routing_layers\s+(.*)", handle.read())
     for setting in flow_layers:

@@ -1,0 +1,48 @@
+# CONTINUOUS INTEGRATION
+# Included by the Makefile. `make ci` is the test command that .ci/run calls.
+
+.PHONY: ci function check-place check-place-selftest
+
+# Function checks of the sign-off command: locked limits, design description, testbench, mutants.
+function:
+	signoff run signoff/dpc.toml --only lock,design,bench,mutants -j 4 --out $(BUILD)/signoff/function
+
+# The placed design is held to its constraints, macros and supplies in every mode that times it.
+CHECK_PLACE_MODES := layout func shift
+
+$(STAMPS)/5_check.sha: FORCE | $(RESULTS)/5_place.odb
+	$(call stamp,5_check,$(RESULTS)/5_place.odb flow/check_place.tcl flow/libraries.tcl $(SDC),$(CHECK_PLACE_MODES))
+
+$(RESULTS)/5_check.ok: $(STAMPS)/5_check.sha
+	@for mode in $(CHECK_PLACE_MODES); do \
+	    DPC_MODE=$$mode STAGE_INPUT=5_place.odb $(LAYOUT) flow/check_place.tcl > $(RESULTS)/5_check_$$mode.log 2>&1 \
+	        || { echo "placed design check failed in mode $$mode"; grep FAIL $(RESULTS)/5_check_$$mode.log; exit 1; }; \
+	    grep "placed design check" $(RESULTS)/5_check_$$mode.log; \
+	done
+	@touch $@
+
+check-place: $(RESULTS)/5_check.ok
+
+# The check must refuse a constraint that matches nothing.
+check-place-selftest: $(RESULTS)/5_place.odb
+	@if SDC=tests/cases/unmatched_constraint.sdc DPC_MODE=func STAGE_INPUT=5_place.odb $(LAYOUT) flow/check_place.tcl \
+	        > $(RESULTS)/5_check_selftest.log 2>&1; then \
+	    echo "placed design check passed a constraint that matches nothing"; exit 1; fi
+	@grep -q "FAIL constraint matches nothing: get_ports no_such_port" $(RESULTS)/5_check_selftest.log \
+	    || { echo "placed design check failed for another reason"; tail -5 $(RESULTS)/5_check_selftest.log; exit 1; }
+	@echo "placed design check self-test passed: the unmatched constraint was refused"
+
+CI_STEPS := tech-check-selftest tech-check function place check-place check-place-selftest check-floorplan check-straps \
+    check-vt xcheck equivalence early
+
+# Every step runs even after a failure, so one landing shows all that is broken.
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	    echo "=== $$step"; start=$$(date +%s); \
+	    if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); result=passed; \
+	    else failed=$$((failed + 1)); result=FAILED; fi; \
+	    echo "=== $$step $$result in $$(( $$(date +%s) - start )) s"; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
