@@ -305,7 +305,10 @@ source is s and whose destination is not contained, puts it on hold and
 sends a discard notice for it on ``cpl_*``. No UR completion is sent for
 these, since the requester has timed out the request itself.
 
-The engine sends at most one record per cycle. It reads a bank only on
+The engine sends at most one record per cycle. With ``cpl_ready`` high and
+no release waiting for the bank, it sends one record per cycle, also right
+after a stalled completion link frees up: the queue then holds
+``CPL_DEPTH`` records whose entries are already freed. It reads a bank only on
 cycles that a release does not need, or on alternate cycles when both wait.
 Drain bound: while ``cpl_ready`` is high, every non-posted entry of a
 contained destination is served within ``DRAIN + 4 * n + 64`` cycles of
@@ -500,7 +503,9 @@ reset                  least low time
 ``ring_rst_n``         4 cycles of ``ring_clk``
 ====================== =========================================================
 
-A shorter pulse may or may not reset the domain. Either reset may be
+A shorter pulse may or may not reset the domain. A pulse that the first
+synchronizer stage samples low at one edge gives one cycle of synchronized
+reset, and that one cycle resets the whole domain. Either reset may be
 asserted at any time, alone or with the other, and ends cleanly in both
 domains: the access in the first cycle after either reset ends is served.
 

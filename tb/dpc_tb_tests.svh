@@ -585,6 +585,9 @@
     // more URs than the queue holds while the completion link is stalled
     begin
       int unsigned reads [$];
+      int records_at;
+      int first_record = 1 << 30;
+      int last_record = 0;
       for (int i = 0; i < loop_limit(24); i++) reads.push_back(send(i % 12 < 2 ? 12 + i % 12 : i % 12, 14, NON_POSTED, -1));
       wait_grants(200);
       cpl_mode = 2;
@@ -594,13 +597,72 @@
       status_value = 32'h40;
       reg_read(REG_STATUS, value);
       status_certain = '0;
+      records_at = records_by_kind[0];
       cpl_mode = 1;
       cycles(200);
-      foreach (reads[i])
+      foreach (reads[i]) begin
         check(outcome.exists(reads[i]) && outcome[reads[i]] == "U", $sformatf("read %0d behind a stalled queue got no UR completion", reads[i]));
+        if (record_time.exists(reads[i]) && record_time[reads[i]] < first_record) first_record = record_time[reads[i]];
+        if (record_time.exists(reads[i]) && record_time[reads[i]] > last_record) last_record = record_time[reads[i]];
+      end
+      check(records_by_kind[0] - records_at == reads.size(),
+            $sformatf("%0d UR completions for %0d stalled reads", records_by_kind[0] - records_at, reads.size()));
+      $display("FIGURE ur_restart_cycles %0d", last_record - first_record + 1);
       cpl_mode = 0;
       trigger_level[14] = 1'b0;
       quiesce(2000);
+      recover(block_now, 3000);
+    end
+
+    // A stalled queue holds CPL_DEPTH discard notices, and their entries are already on hold, so they no
+    // longer count against the destination's non-posted share. The first source fills all but one place
+    // and the engine goes idle, then the second source's timeout must take the last place.
+    begin
+      int unsigned stranded [$];
+      int unsigned later [$];
+      int recorded = 0;
+      int records_at;
+      int first_record = 1 << 30;
+      int last_record = 0;
+      reg_write(REG_TIMEOUT, 0);
+      for (int i = 0; i < loop_limit(NP_LIMIT); i++) stranded.push_back(send(i < CPL_DEPTH - 1 ? 1 : 2, 12, NON_POSTED, -1));
+      present_pct[0] = 100;
+      wait_grants(300);
+      cpl_mode = 2;
+      for (int p = 1; p <= 2; p++) begin
+        trigger_level[p] = 1'b1;
+        cycles(6);
+        trigger_level[p] = 1'b0;
+        cycles(2 * 256 + 100);
+      end
+      for (int i = 0; i < loop_limit(CPL_DEPTH + 2); i++) begin
+        request_t r = make_request(5, 12, NON_POSTED, -1);
+        r.retries = -1;
+        request_queue[1].push_back(r);
+        later.push_back(r.number);
+      end
+      present_pct[1] = 100;
+      wait_grants(200);
+      foreach (later[i]) if (status_seen.exists(later[i]) && status_seen[later[i]] == RECORDED) recorded++;
+      $display("FIGURE stalled_discard_entries %0d", recorded);
+      check(recorded >= CPL_DEPTH, $sformatf("%0d reads recorded beside a stalled queue of discard notices, expected %0d", recorded, CPL_DEPTH));
+
+      // the rest of the timed-out reads follow once the link takes records again
+      records_at = records_by_kind[1];
+      cpl_mode = 1;
+      cycles(300);
+      foreach (stranded[i]) begin
+        check(outcome.exists(stranded[i]) && outcome[stranded[i]] == "D", $sformatf("timed-out read %0d got no discard notice", stranded[i]));
+        if (record_time.exists(stranded[i]) && record_time[stranded[i]] < first_record) first_record = record_time[stranded[i]];
+        if (record_time.exists(stranded[i]) && record_time[stranded[i]] > last_record) last_record = record_time[stranded[i]];
+      end
+      check(records_by_kind[1] - records_at == stranded.size(),
+            $sformatf("%0d discard notices for %0d timed-out reads", records_by_kind[1] - records_at, stranded.size()));
+      $display("FIGURE discard_restart_cycles %0d", last_record - first_record + 1);
+      foreach (later[i]) release_at(later[i], now + 1 + i);
+      cpl_mode = 0;
+      quiesce(2000);
+      reg_write(REG_TIMEOUT, 4096);
       recover(block_now, 3000);
     end
   endtask
@@ -699,6 +761,110 @@
     release_min = 4;
     release_max = 40;
     quiesce(3000);
+
+    // a full log takes the next write as soon as one record leaves it
+    writes.delete();
+    for (int i = 0; i < loop_limit(SLOTS); i++) writes.push_back(send(12 + i % 4, i % 12, POSTED, -1));
+    present_pct[3] = 100;
+    wait_grants(2000);
+    check(live_posted[3] == SLOTS, $sformatf("station 3 holds %0d logged writes", live_posted[3]));
+    for (int i = 0; i < 4; i++) begin
+      int unsigned number = send(12 + i, 4 + i, POSTED, -1);
+      cycles(20);
+      check(!status_seen.exists(number), "write recorded with every log slot of its station live");
+      release_at(writes[i], now + 1);
+      wait_grants(100);
+      check(status_seen.exists(number) && status_seen[number] == RECORDED,
+            $sformatf("write %0d not recorded after the release of logged write %0d", number, i));
+    end
+    for (int d = 0; d < 12; d++)
+      for (int e = 0; e < entry_count; e++)
+        if (entry[d][e].state == BUSY) release_at(entry[d][e].request.number, now + random_range(1, 60));
+    quiesce(2000);
+
+    // Two releases of one handle while a write with the same requester ID and tag waits for the entry. The
+    // second is taken before the first takes effect, so it is stale and must not free the new write. In the
+    // later rounds the UR engine walks the other destination of the bank, so that the releases wait for the
+    // read port, and a stale release ahead of them settles whose turn it is.
+    reg_write(REG_DRAIN, 16);
+    present_pct[0] = 100;
+    present_pct[2] = 100;
+    present_pct[3] = 100;
+    release_present_pct[1] = 100;
+    cpl_mode = 1;
+    for (int round = 0; round < 8; round++) begin
+      int offset = 1 + round % 4;
+      bit engine_busy = round >= 4;
+      int e = random_range(0, ENTRIES - 1);
+      int unsigned first;
+      int unsigned behind;
+      int records_at = records_by_kind[0];
+      int waited = 0;
+      request_t copy;
+      release_t other;
+      if (engine_busy)
+        for (int i = 0; i < loop_limit(24); i++) void'(send(12 + i % 4, 7, NON_POSTED, -1));
+      for (int i = 0; i < entry_count; i++) void'(send(i % 4, 6, POSTED, -1));
+      wait_grants(300);
+      first = entry[6][e].request.number;
+      copy = make_request(8, 6, POSTED, -1);
+      copy.rid = entry[6][e].request.rid;
+      copy.tag = entry[6][e].request.tag;
+      request_queue[2].push_back(copy);
+      behind = send(9, 6, POSTED, -1);
+      cycles(10);
+      check(!status_seen.exists(copy.number), "write to a full destination was not kept waiting");
+      if (engine_busy) begin
+        trigger_level[7] = 1'b1;
+        while (records_by_kind[0] == records_at && waited < 200) begin
+          cycles(1);
+          waited++;
+        end
+        check(waited < 200, "UR engine did not start on port 7");
+        other.number = release_number++;
+        other.dst = 6;
+        other.entry = (e + 1) % ENTRIES;
+        other.rid = ~entry[6][(e + 1) % ENTRIES].request.rid;
+        other.tag = entry[6][(e + 1) % ENTRIES].request.tag;
+        other.ready_at = now + 1;
+        other.void_at = -1;
+        other.request_number = 32'hFFFF_FFFF;
+        release_pending[1].push_back(other);
+      end
+      release_at(first, now + 3);
+      release_at(first, now + 3 + offset);
+      cycles(30);
+      check(entry_of(copy.number) == 64 * 6 + e, $sformatf("round %0d: waiting write did not take the freed entry %0d", round, e));
+      check(!status_seen.exists(behind), $sformatf("round %0d: second release of (6,%0d) freed the write that took it again", round, e));
+      reg_expect(REG_STALE + 1, counter[C_STALE + 1]);
+      release_at(copy.number, now + 1);
+      wait_grants(100);
+      check(entry_of(behind) == 64 * 6 + e, $sformatf("round %0d: write behind did not take entry %0d after its release", round, e));
+      for (int i = 0; i < entry_count; i++)
+        if (entry[6][i].state == BUSY) release_at(entry[6][i].request.number, now + 1 + i);
+      trigger_level[7] = 1'b0;
+      quiesce(2000);
+      if (engine_busy) recover(block_now, 3000);
+    end
+    cpl_mode = 0;
+    release_present_pct[1] = 90;
+    reg_write(REG_DRAIN, 64);
+
+    // late releases of purged writes are stale, since their entries are on hold
+    writes.delete();
+    for (int i = 0; i < loop_limit(24); i++) writes.push_back(send(4 * (i % 4) + 2, (4 * (i % 4) + 13) % 16, POSTED, -1));
+    wait_grants(200);
+    late_release_pct = 100;
+    foreach (writes[i]) release_at(writes[i], now + 2000);
+    trigger_level = 16'h4444;
+    cycles(SLOTS + 150);
+    foreach (writes[i]) check(outcome.exists(writes[i]) && outcome[writes[i]] == "P", $sformatf("write %0d from a contained port not purged", writes[i]));
+    for (int k = 0; k < station_count; k++) reg_expect(REG_STALE + k, counter[C_STALE + k]);
+    trigger_level = '0;
+    late_release_pct = 0;
+    quiesce(2000);
+    cycles(HOLD + 40);
+    recover(block_now, 3000);
 
     // DR-14: a write in W as the pass starts
     for (int offset = -3; offset <= 3; offset++) begin
@@ -1147,6 +1313,35 @@
       ring_done = 1'b0;
       while (!ring_done) ring_cycles(1);
       check(ring_status == RING_OK, "access after a minimum ring reset not served");
+    end
+
+    // A core pulse below the minimum, low across one edge, in the middle of a purge pass in every station.
+    // The synchronizer turns it into one reset cycle, which must reset the domain as a whole.
+    begin
+      int waited = 0;
+      int resets_at;
+      ring_idle_wait();
+      for (int i = 0; i < loop_limit(120); i++) void'(send(4 * (i % 4) + 1, (4 * (i % 4) + 6 + i % 8) % 16, POSTED, -1));
+      for (int k = 0; k < station_count; k++) begin
+        present_pct[k] = 100;
+        purges_in_pass[k] = 0;
+      end
+      wait_grants(500);
+      trigger_level = 16'h2222;
+      while ((purges_in_pass[0] < 8 || purges_in_pass[1] < 8 || purges_in_pass[2] < 8 || purges_in_pass[3] < 8) && waited < 400) begin
+        cycles(1);
+        waited++;
+      end
+      check(waited < 400, "purge passes did not reach their eighth record before the short reset");
+      resets_at = core_resets;
+      core_reset(1, clk_period * 0.3);
+      trigger_level = '0;
+      cycles(4);
+      check(core_resets == resets_at + 1, "pulse across one clock edge did not reset the core");
+      check(block_now == 16'hFFFF, "not every port contained after a one-cycle core reset");
+      reg_check_counters();
+      quiesce(2000);
+      recover(16'hFFFF, 3000);
     end
   endtask
 
