@@ -10,6 +10,10 @@ export FLOW_HOOKS = tools/layout_hooks.tcl
 # Four-state simulation: poppy compiles and runs a bench at once. The caller fills in @TOP@ and @FILES@, a file list.
 export SIMULATE_4STATE = poppy sim --threads 4 --seed 1 --top @TOP@ -f @FILES@
 
+# Netlist simulation: poppy with the kit's cell models and their timing left out. The caller fills in @TOP@ and
+# @FILES@ and appends its plusargs.
+export SIMULATE_NETLIST = poppy sim --threads 4 --seed 1 -nospecify --top @TOP@ -f @FILES@
+
 # Equivalence: eqcheck runs a job file made from tools/eqcheck.yml.in.
 EQUIVALENCE = eqcheck --config
 include tools/eqcheck.mk
