@@ -222,6 +222,21 @@ power-sources: $(RESULTS)/3_pdn.odb
 xcheck:
 	scripts/xcheck
 
+# SCAN
+
+# Every chain is flushed through the placed netlist, or through SCAN_NETLIST where that is given. The self-test
+# must see a copy with one chain cut short and a copy with one scan enable tied low refused.
+.PHONY: scan-flush scan-flush-final scan-flush-selftest
+
+scan-flush: $(RESULTS)/6_repair.odb
+	scripts/scan_flush --log $(RESULTS)/5_place.log $(or $(SCAN_NETLIST),$(RESULTS)/6_repair.v)
+
+scan-flush-final: $(RESULTS)/final.odb
+	scripts/scan_flush --log $(RESULTS)/5_place.log $(RESULTS)/final.v
+
+scan-flush-selftest: $(RESULTS)/6_repair.odb
+	scripts/scan_flush --log $(RESULTS)/5_place.log --selftest $(RESULTS)/6_repair.v
+
 # EQUIVALENCE
 
 # The equivalence target comes with the tool commands (tools/tools.mk).

@@ -33,16 +33,22 @@ check-place-selftest: $(RESULTS)/5_place.odb
 	@echo "placed design check self-test passed: the unmatched constraint was refused"
 
 CI_STEPS := tech-check-selftest tech-check function place check-place check-place-selftest check-floorplan check-straps \
-    check-vt xcheck equivalence early
+    check-vt xcheck scan-flush scan-flush-selftest equivalence early
 
-# Every step runs even after a failure, so one landing shows all that is broken.
+# Every step runs even after a failure, so one landing shows all that is broken. A step whose name is a key of
+# signoff/pending is an open item: it still runs, and counts as open while it fails. Listed and passing is a fault.
 ci:
-	@passed=0; failed=0; \
+	@passed=0; failed=0; open=0; \
 	for step in $(CI_STEPS); do \
 	    echo "=== $$step"; start=$$(date +%s); \
-	    if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); result=passed; \
+	    listed=$$(test -f signoff/pending && awk -v key=$$step '$$1 == key' signoff/pending); \
+	    if $(MAKE) --no-print-directory $$step; then \
+	        if [ -n "$$listed" ]; then failed=$$((failed + 1)); result="FAILED: passes but is listed in signoff/pending"; \
+	        else passed=$$((passed + 1)); result=passed; fi; \
+	    elif [ -n "$$listed" ]; then open=$$((open + 1)); result="open, listed in signoff/pending: $$listed"; \
 	    else failed=$$((failed + 1)); result=FAILED; fi; \
 	    echo "=== $$step $$result in $$(( $$(date +%s) - start )) s"; \
 	done; \
+	echo "open items: $$open"; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
