@@ -5,7 +5,7 @@
 
 # Function checks of the sign-off command: locked limits, design description, testbench, mutants.
 function:
-	signoff run signoff/dpc.toml --only lock,design,bench,mutants -j 4 --out $(BUILD)/signoff/function
+	signoff run signoff/dpc.toml --only lock,design,bench,coverage,mutants -j 4 --out $(BUILD)/signoff/function
 
 # The placed design is held to its constraints, macros and supplies in every mode that times it.
 CHECK_PLACE_MODES := layout func shift

@@ -11,17 +11,25 @@ Views
 ``make views`` builds the hand-off views from the committed sources into
 ``build/views/``:
 
-=========================== ================================================
-view                        use
-=========================== ================================================
-``dpc.gds``                 layout, M1 to M7 only, macros merged
-``dpc.lef``                 abstract with pins and obstructions on M1 to M7
-``dpc_SS.lib``, ``dpc_FF.lib``, ``dpc_TT.lib``  timing model, one session per corner
-``dpc.v``                   final netlist
-``dpc_SS.spef``, ``dpc_FF.spef``  parasitics
-``dpc_func.sdc``, ``dpc_shift.sdc``  constraints by mode
-``asap7_7m.lef``            the seven-layer technology LEF, with its checks
-=========================== ================================================
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - use
+   * - ``dpc.gds``
+     - layout, M1 to M7 only, macros merged
+   * - ``dpc.lef``
+     - abstract with pins and obstructions on M1 to M7
+   * - ``dpc_SS.lib``, ``dpc_TT.lib``, ``dpc_FF.lib``
+     - timing model, written in one session per corner
+   * - ``dpc.v``
+     - final netlist
+   * - ``dpc_SS.spef``, ``dpc_FF.spef``
+     - parasitics
+   * - ``dpc_func.sdc``, ``dpc_shift.sdc``
+     - constraints by mode
+   * - ``asap7_7m.lef``
+     - the seven-layer technology LEF
 
 The seven-layer technology is derived from the installed ASAP7 kit at build
 time (``tech/``). It removes M8, M9 and every layer above them with their

@@ -9,26 +9,26 @@ floorplan and the sizes behind them. What the ports and registers show is in
 Units
 -----
 
-=================== ===== ============================================================
-module              count job
-=================== ===== ============================================================
-``dpc``             1     top: instances and the wiring between them
-``dpc_pkg``         1     parameters, descriptor types, helper functions
-``dpc_station``     4     request and release pipelines, grant and purge outputs, log slot allocation, log append and purge scan
-``dpc_bank_xbar``   1     per-bank round-robin of the four request heads for the write ports, write-data mux, read-port arbitration between a release and the UR engine
-``dpc_sb_bank``     8     one 128x64 1R1W macro with registered write inputs, registered read address and a read-data register
-``dpc_freelist``    16    busy, non-posted and hold bitmaps of one destination, the next free entry prepared a cycle ahead, the resolution of all frees of one entry
-``dpc_pair_counters`` 1   16x16 posted-write counters and the registered nonzero matrix
-``dpc_contain``     1     trigger registers, containment fold, block and contained registers, recovery sequencer, per-source non-posted counts
-``dpc_ur_engine``   1     drain and timeout timers, walk of non-posted entries, UR completions and discard notices, hold timer
-``dpc_cpl_queue``   1     completion FIFO on ``cpl_*``
-``dpc_log_ram``     4     one 256x34 single-port macro with registered inputs and a read-data register
-``dpc_ring_stop``   1     ring node on ``ring_clk`` and the request/acknowledge crossing to the core
-``dpc_regs``        1     registers and counters in the core domain
-``dpc_clock_gate``  many  the integrated clock gate cell
-``dpc_sync``        many  two-flop synchronizer
-``dpc_reset_sync``  2     reset synchronizer with scan bypass
-=================== ===== ============================================================
+===================== ===== ============================================================
+module                count job
+===================== ===== ============================================================
+``dpc``               1     top: instances and the wiring between them
+``dpc_pkg``           1     parameters, descriptor types, helper functions
+``dpc_station``       4     request and release pipelines, grant and purge outputs, log slot allocation, log append and purge scan
+``dpc_bank_xbar``     1     per-bank round-robin of the four request heads for the write ports, write-data mux, read-port arbitration between a release and the UR engine
+``dpc_sb_bank``       8     one 128x64 1R1W macro with registered write inputs, registered read address and a read-data register
+``dpc_freelist``      16    busy, non-posted and hold bitmaps of one destination, the next free entry prepared a cycle ahead, the resolution of all frees of one entry
+``dpc_pair_counters`` 1     16x16 posted-write counters and the registered nonzero matrix
+``dpc_contain``       1     trigger registers, containment fold, block and contained registers, recovery sequencer, per-source non-posted counts
+``dpc_ur_engine``     1     drain and timeout timers, walk of non-posted entries, UR completions and discard notices, hold timer
+``dpc_cpl_queue``     1     completion FIFO on ``cpl_*``
+``dpc_log_ram``       4     one 256x34 single-port macro with registered inputs and a read-data register
+``dpc_ring_stop``     1     ring node on ``ring_clk`` and the request/acknowledge crossing to the core
+``dpc_regs``          1     registers and counters in the core domain
+``dpc_clock_gate``    many  the integrated clock gate cell
+``dpc_sync``          many  two-flop synchronizer
+``dpc_reset_sync``    2     reset synchronizer with scan bypass
+===================== ===== ============================================================
 
 Pipeline
 --------
@@ -245,3 +245,123 @@ registers: a request in A for its destination, a release or UR decision in
 M that names it, a purge check that names it, the last cycle of the hold
 timer and a pending recovery. These cover the allocation, claims, hold
 expiry and scrub, which arrive late in the cycle.
+
+Memories
+--------
+
+================== ================================== ===== ============ ===========
+macro              use                                count size (um)    ports
+================== ================================== ===== ============ ===========
+fakeregfile_128x64 scoreboard bank, two destinations  8     8.36 x 33.6  1R1W
+fakeram7_256x34    ordering log of one station        4     8.93 x 42.0  single port
+================== ================================== ===== ============ ===========
+
+Bank b holds destinations 2b and 2b+1 at address ``{dst[0], entry}``, with
+both of its clocks on ``clk``.
+
+Both macros have typical timing only (218 ps clock to output, 50 ps setup
+and hold), which we derate by 10%. Their inputs come from registers beside
+them and their outputs land in a register beside them, so a macro path
+never shares a cycle with arbitration or compare logic. Busy, non-posted,
+hold and log-valid state is in flops, so a scan test never needs a
+read-modify-write of a macro. The kit's model of the register file has the
+wrong ports, so the bench uses our own (``tb/models/``).
+
+Size
+----
+
+``ENTRIES_PER_DEST`` sets the bitmaps, counters and free searches and moves
+the size most. The macros keep their shape at every setting. The first
+synthesis gave these counts:
+
+================ =========== ========== ============== =======================
+entries          cells       registers  placed cells   run
+================ =========== ========== ============== =======================
+64               85,665      11,825     93,446         ``runs/001-first-synthesis.rst``
+40               73,550      10,609                    ``runs/002-entry-count.rst``
+================ =========== ========== ============== =======================
+
+Both are far above the planned 50,000 instances. The plan counted about
+11,000 flip-flops and little logic beside them. The flops came out as
+planned, but each of the sixteen freelists resolves up to seven frees and
+one allocation per cycle on its bitmaps, each station clears log slots
+for four release pipelines, and the 256 pair counters each add and
+subtract three sources. We set 40 entries, the setting nearest the planned
+size. It keeps one request per cycle per station (32 non-posted entries
+and 8 for posted writes per destination), and it reduces only the
+outstanding capacity.
+
+Floorplan
+---------
+
+The core is sized from the synthesized cell and macro area at 52%
+utilization, as a 3:2 rectangle with its long edges west and east. With 40
+entries that is 127.4 um wide by 190.1 um tall (24,224 um², run
+``runs/002-entry-count.rst``).
+
+* Station k owns the k-th quarter of the core from the north edge, and its
+  pins sit on the west edge of that band, station 0 at the north end.
+* The logs stand in two columns east of the station logic, stations 0 and
+  2 in the western one and 1 and 3 in the eastern one, each centred on its
+  band, so no log is stacked against another.
+* The banks stand in two columns east of the logs. Banks 0 and 2 abut
+  vertically, as do 4 and 6, 1 and 3, 5 and 7. Two pairs take
+  2 x 67.2 = 134.4 um, which leaves 55.7 um for the channel between them
+  and the gaps to the core edge. The even column is placed R0 with its pins
+  facing west, the odd column MY with its pins facing east.
+* Every gap between two macros, and between a macro and the core edge, is
+  0 or at least 14 um, because shorter rows get no tap cells.
+* The pair counters, ``dpc_contain`` and the UR engine are left to the
+  placer, which pulls them east of the banks and toward the north pins.
+* ``port_contain`` and ``port_block`` are on the north edge, ``clk``,
+  ``rst_n`` and ``cpl_*`` on the east edge, ring and scan on the south edge.
+
+Timing plan
+-----------
+
+The period is 1,111 ps at SS (0.63 V, 100 C) with 5% OCV and 30 ps of setup
+uncertainty. Paths that would be long are registered in the RTL:
+
+* The containment fold is a 16 x 16 AND-OR on registered ``nonzero`` and
+  ``pending`` bits feeding replicated ``contained`` registers, one copy at
+  the pins and one for each station.
+* The bank crossbar arbitrates and muxes the write data in stage A, and the
+  macro inputs are registered beside the macro.
+* Macro read data (240 ps with the derate) lands in a register beside the
+  macro, and the bank select comes a stage later.
+* The prepared free entry and log slot take the priority search off the
+  arbitration path.
+* The clock-gate enables come from registers only.
+* A second copy of the reset synchronizer's last stage gates the outputs,
+  apart from the reset tree.
+
+Clock tree, grid and layers
+---------------------------
+
+The insertion delay on ``clk`` is at most 350 ps and the skew at most
+80 ps, measured by ``scripts/clock_tree.tcl`` over every register and macro
+clock pin. The clock enters at mid-height on the east edge. The tree is
+built from a centre tap, with every gated net listed so that gated and free
+branches are balanced, and the macro clock pins hang on the register tree.
+
+The grid has M1 and M2 rails, M5 and M6 straps and M7 straps. The supply
+pins are the M7 strap ends on the north and south edges and the M6 strap
+ends on the west and east edges, because the switch reaches the block only
+at its edges and has no layer above M7. The sign-off IR run is fed at these
+points. Straps take at most 30% of the M6 and M7 tracks
+(``scripts/check_straps.py``). The SRAM power for the IR run is an estimate
+(1.5 mW per 128x64, 1.0 mW per 256x34), since the macros have no power
+data.
+
+The seven-layer technology is derived at build time (``tech/``): every
+layer above M7, with its vias and via rules, is removed from the kit's
+technology LEF, and tracks are written for M1 to M7 only. Its check
+refuses the kit's own LEF and a GDS with any shape above M7.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit e2cea79. The sign-off coverage check passes on it
+(99.3% of lines and 98.2% of branches against 90%, ``signoff run --only coverage`` at commit
+a812c5c), and it runs in CI from here on. A later RTL change needs a reason from a report, a review
+or a failing test, named in its commit.
