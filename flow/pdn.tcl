@@ -9,15 +9,23 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # CORE GRID
 
-# Strap centres sit on routing tracks, VDD and VSS of a pair 0.64 um (M7) and 0.384 um (M6) apart centre to centre.
-# M7 pairs every 4.992 um block 21 of 78 tracks and M6 pairs every 3.072 um block 13 of 48 tracks,
-# under the 30% that the specification allows on either layer.
+# The block is fed only at its edges, so the drop peaks in the middle of the die. Every M6 and M7 strap is 0.544 um
+# wide, the widest that the layers allow, with VDD and VSS of a pair 0.64 um apart centre to centre. The pairs stand
+# every 3.84 um (60 tracks) in a middle band and every 5.312 um (83 tracks) towards the edges that the other layer
+# feeds, so that each layer keeps under the 30% of its tracks that the specification allows (29.7% on both).
+# M5 has no such limit and takes wide straps at twice the former density.
 define_pdn_grid -name core -voltage_domains CORE
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.376 -offset 0.912
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 3.072 -offset 0.912 -extend_to_boundary
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.096 -pitch 4.992 -offset 1.04 -extend_to_boundary
+add_pdn_stripe -grid core -layer M5 -width 0.504 -spacing 0.072 -pitch 2.688 -offset 0.912
+
+# Bands keep the strap centres on the same track phase: every offset and pitch is a whole number of tracks.
+add_pdn_stripe -grid core -layer M6 -width 0.544 -spacing 0.096 -pitch 5.312 -offset 0.912 -number_of_straps 9 -extend_to_boundary
+add_pdn_stripe -grid core -layer M6 -width 0.544 -spacing 0.096 -pitch 3.84 -offset 48.016 -number_of_straps 25 -extend_to_boundary
+add_pdn_stripe -grid core -layer M6 -width 0.544 -spacing 0.096 -pitch 5.312 -offset 144.784 -number_of_straps 9 -extend_to_boundary
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.096 -pitch 5.312 -offset 1.04 -number_of_straps 6 -extend_to_boundary
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.096 -pitch 3.84 -offset 32.208 -number_of_straps 19 -extend_to_boundary
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.096 -pitch 5.312 -offset 105.936 -number_of_straps 4 -extend_to_boundary
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}

@@ -94,358 +94,294 @@ workload = "test=workload"
 from_ns = "workload_start_ns"
 to_ns = "workload_end_ns"
 sources.VDD = [
-    ["M6", 0.5, 3.456],
-    ["M6", 0.5, 6.528],
-    ["M6", 0.5, 9.6],
-    ["M6", 0.5, 12.672],
-    ["M6", 0.5, 15.744],
-    ["M6", 0.5, 18.816],
-    ["M6", 0.5, 21.888],
+    ["M6", 0.5, 3.712],
+    ["M6", 0.5, 9.024],
+    ["M6", 0.5, 14.336],
+    ["M6", 0.5, 19.648],
     ["M6", 0.5, 24.96],
-    ["M6", 0.5, 28.032],
-    ["M6", 0.5, 31.104],
-    ["M6", 0.5, 34.176],
-    ["M6", 0.5, 37.248],
-    ["M6", 0.5, 40.32],
-    ["M6", 0.5, 43.392],
-    ["M6", 0.5, 46.464],
-    ["M6", 0.5, 49.536],
-    ["M6", 0.5, 52.608],
-    ["M6", 0.5, 55.68],
-    ["M6", 0.5, 58.752],
-    ["M6", 0.5, 61.824],
-    ["M6", 0.5, 64.896],
-    ["M6", 0.5, 67.968],
-    ["M6", 0.5, 71.04],
-    ["M6", 0.5, 74.112],
-    ["M6", 0.5, 77.184],
-    ["M6", 0.5, 80.256],
-    ["M6", 0.5, 83.328],
-    ["M6", 0.5, 86.4],
-    ["M6", 0.5, 89.472],
-    ["M6", 0.5, 92.544],
-    ["M6", 0.5, 95.616],
-    ["M6", 0.5, 98.688],
-    ["M6", 0.5, 101.76],
-    ["M6", 0.5, 104.832],
-    ["M6", 0.5, 107.904],
-    ["M6", 0.5, 110.976],
-    ["M6", 0.5, 114.048],
-    ["M6", 0.5, 117.12],
-    ["M6", 0.5, 120.192],
-    ["M6", 0.5, 123.264],
-    ["M6", 0.5, 126.336],
-    ["M6", 0.5, 129.408],
-    ["M6", 0.5, 132.48],
-    ["M6", 0.5, 135.552],
-    ["M6", 0.5, 138.624],
-    ["M6", 0.5, 141.696],
-    ["M6", 0.5, 144.768],
-    ["M6", 0.5, 147.84],
-    ["M6", 0.5, 150.912],
-    ["M6", 0.5, 153.984],
-    ["M6", 0.5, 157.056],
-    ["M6", 0.5, 160.128],
-    ["M6", 0.5, 163.2],
-    ["M6", 0.5, 166.272],
-    ["M6", 0.5, 169.344],
-    ["M6", 0.5, 172.416],
-    ["M6", 0.5, 175.488],
-    ["M6", 0.5, 178.56],
-    ["M6", 0.5, 181.632],
-    ["M6", 0.5, 184.704],
-    ["M6", 0.5, 187.776],
-    ["M6", 0.5, 190.848],
-    ["M6", 130.828, 3.456],
-    ["M6", 130.828, 6.528],
-    ["M6", 130.828, 9.6],
-    ["M6", 130.828, 12.672],
-    ["M6", 130.828, 15.744],
-    ["M6", 130.828, 18.816],
-    ["M6", 130.828, 21.888],
-    ["M6", 130.828, 24.96],
-    ["M6", 130.828, 28.032],
-    ["M6", 130.828, 31.104],
-    ["M6", 130.828, 34.176],
-    ["M6", 130.828, 37.248],
-    ["M6", 130.828, 40.32],
-    ["M6", 130.828, 43.392],
-    ["M6", 130.828, 46.464],
-    ["M6", 130.828, 49.536],
-    ["M6", 130.828, 52.608],
-    ["M6", 130.828, 55.68],
-    ["M6", 130.828, 58.752],
-    ["M6", 130.828, 61.824],
-    ["M6", 130.828, 64.896],
-    ["M6", 130.828, 67.968],
-    ["M6", 130.828, 71.04],
-    ["M6", 130.828, 74.112],
-    ["M6", 130.828, 77.184],
-    ["M6", 130.828, 80.256],
-    ["M6", 130.828, 83.328],
-    ["M6", 130.828, 86.4],
-    ["M6", 130.828, 89.472],
-    ["M6", 130.828, 92.544],
-    ["M6", 130.828, 95.616],
-    ["M6", 130.828, 98.688],
-    ["M6", 130.828, 101.76],
-    ["M6", 130.828, 104.832],
-    ["M6", 130.828, 107.904],
-    ["M6", 130.828, 110.976],
-    ["M6", 130.828, 114.048],
-    ["M6", 130.828, 117.12],
-    ["M6", 130.828, 120.192],
-    ["M6", 130.828, 123.264],
-    ["M6", 130.828, 126.336],
-    ["M6", 130.828, 129.408],
-    ["M6", 130.828, 132.48],
-    ["M6", 130.828, 135.552],
-    ["M6", 130.828, 138.624],
-    ["M6", 130.828, 141.696],
-    ["M6", 130.828, 144.768],
-    ["M6", 130.828, 147.84],
-    ["M6", 130.828, 150.912],
-    ["M6", 130.828, 153.984],
-    ["M6", 130.828, 157.056],
-    ["M6", 130.828, 160.128],
-    ["M6", 130.828, 163.2],
-    ["M6", 130.828, 166.272],
-    ["M6", 130.828, 169.344],
-    ["M6", 130.828, 172.416],
-    ["M6", 130.828, 175.488],
-    ["M6", 130.828, 178.56],
-    ["M6", 130.828, 181.632],
-    ["M6", 130.828, 184.704],
-    ["M6", 130.828, 187.776],
-    ["M6", 130.828, 190.848],
+    ["M6", 0.5, 30.272],
+    ["M6", 0.5, 35.584],
+    ["M6", 0.5, 40.896],
+    ["M6", 0.5, 46.208],
+    ["M6", 0.5, 50.816],
+    ["M6", 0.5, 54.656],
+    ["M6", 0.5, 58.496],
+    ["M6", 0.5, 62.336],
+    ["M6", 0.5, 66.176],
+    ["M6", 0.5, 70.016],
+    ["M6", 0.5, 73.856],
+    ["M6", 0.5, 77.696],
+    ["M6", 0.5, 81.536],
+    ["M6", 0.5, 85.376],
+    ["M6", 0.5, 89.216],
+    ["M6", 0.5, 93.056],
+    ["M6", 0.5, 96.896],
+    ["M6", 0.5, 100.736],
+    ["M6", 0.5, 104.576],
+    ["M6", 0.5, 108.416],
+    ["M6", 0.5, 112.256],
+    ["M6", 0.5, 116.096],
+    ["M6", 0.5, 119.936],
+    ["M6", 0.5, 123.776],
+    ["M6", 0.5, 127.616],
+    ["M6", 0.5, 131.456],
+    ["M6", 0.5, 135.296],
+    ["M6", 0.5, 139.136],
+    ["M6", 0.5, 142.976],
+    ["M6", 0.5, 147.584],
+    ["M6", 0.5, 152.896],
+    ["M6", 0.5, 158.208],
+    ["M6", 0.5, 163.52],
+    ["M6", 0.5, 168.832],
+    ["M6", 0.5, 174.144],
+    ["M6", 0.5, 179.456],
+    ["M6", 0.5, 184.768],
+    ["M6", 0.5, 190.08],
+    ["M6", 129.964, 3.712],
+    ["M6", 129.964, 9.024],
+    ["M6", 129.964, 14.336],
+    ["M6", 129.964, 19.648],
+    ["M6", 129.964, 24.96],
+    ["M6", 129.964, 30.272],
+    ["M6", 129.964, 35.584],
+    ["M6", 129.964, 40.896],
+    ["M6", 129.964, 46.208],
+    ["M6", 129.964, 50.816],
+    ["M6", 129.964, 54.656],
+    ["M6", 129.964, 58.496],
+    ["M6", 129.964, 62.336],
+    ["M6", 129.964, 66.176],
+    ["M6", 129.964, 70.016],
+    ["M6", 129.964, 73.856],
+    ["M6", 129.964, 77.696],
+    ["M6", 129.964, 81.536],
+    ["M6", 129.964, 85.376],
+    ["M6", 129.964, 89.216],
+    ["M6", 129.964, 93.056],
+    ["M6", 129.964, 96.896],
+    ["M6", 129.964, 100.736],
+    ["M6", 129.964, 104.576],
+    ["M6", 129.964, 108.416],
+    ["M6", 129.964, 112.256],
+    ["M6", 129.964, 116.096],
+    ["M6", 129.964, 119.936],
+    ["M6", 129.964, 123.776],
+    ["M6", 129.964, 127.616],
+    ["M6", 129.964, 131.456],
+    ["M6", 129.964, 135.296],
+    ["M6", 129.964, 139.136],
+    ["M6", 129.964, 142.976],
+    ["M6", 129.964, 147.584],
+    ["M6", 129.964, 152.896],
+    ["M6", 129.964, 158.208],
+    ["M6", 129.964, 163.52],
+    ["M6", 129.964, 168.832],
+    ["M6", 129.964, 174.144],
+    ["M6", 129.964, 179.456],
+    ["M6", 129.964, 184.768],
+    ["M6", 129.964, 190.08],
     ["M7", 3.84, 0.5],
     ["M7", 3.84, 193.9],
-    ["M7", 8.832, 0.5],
-    ["M7", 8.832, 193.9],
-    ["M7", 13.824, 0.5],
-    ["M7", 13.824, 193.9],
-    ["M7", 18.816, 0.5],
-    ["M7", 18.816, 193.9],
-    ["M7", 23.808, 0.5],
-    ["M7", 23.808, 193.9],
-    ["M7", 28.8, 0.5],
-    ["M7", 28.8, 193.9],
-    ["M7", 33.792, 0.5],
-    ["M7", 33.792, 193.9],
-    ["M7", 38.784, 0.5],
-    ["M7", 38.784, 193.9],
-    ["M7", 43.776, 0.5],
-    ["M7", 43.776, 193.9],
-    ["M7", 48.768, 0.5],
-    ["M7", 48.768, 193.9],
-    ["M7", 53.76, 0.5],
-    ["M7", 53.76, 193.9],
-    ["M7", 58.752, 0.5],
-    ["M7", 58.752, 193.9],
-    ["M7", 63.744, 0.5],
-    ["M7", 63.744, 193.9],
-    ["M7", 68.736, 0.5],
-    ["M7", 68.736, 193.9],
-    ["M7", 73.728, 0.5],
-    ["M7", 73.728, 193.9],
-    ["M7", 78.72, 0.5],
-    ["M7", 78.72, 193.9],
-    ["M7", 83.712, 0.5],
-    ["M7", 83.712, 193.9],
-    ["M7", 88.704, 0.5],
-    ["M7", 88.704, 193.9],
-    ["M7", 93.696, 0.5],
-    ["M7", 93.696, 193.9],
-    ["M7", 98.688, 0.5],
-    ["M7", 98.688, 193.9],
-    ["M7", 103.68, 0.5],
-    ["M7", 103.68, 193.9],
-    ["M7", 108.672, 0.5],
-    ["M7", 108.672, 193.9],
-    ["M7", 113.664, 0.5],
-    ["M7", 113.664, 193.9],
-    ["M7", 118.656, 0.5],
-    ["M7", 118.656, 193.9],
-    ["M7", 123.648, 0.5],
-    ["M7", 123.648, 193.9],
-    ["M7", 128.64, 0.5],
-    ["M7", 128.64, 193.9],
+    ["M7", 9.152, 0.5],
+    ["M7", 9.152, 193.9],
+    ["M7", 14.464, 0.5],
+    ["M7", 14.464, 193.9],
+    ["M7", 19.776, 0.5],
+    ["M7", 19.776, 193.9],
+    ["M7", 25.088, 0.5],
+    ["M7", 25.088, 193.9],
+    ["M7", 30.4, 0.5],
+    ["M7", 30.4, 193.9],
+    ["M7", 35.008, 0.5],
+    ["M7", 35.008, 193.9],
+    ["M7", 38.848, 0.5],
+    ["M7", 38.848, 193.9],
+    ["M7", 42.688, 0.5],
+    ["M7", 42.688, 193.9],
+    ["M7", 46.528, 0.5],
+    ["M7", 46.528, 193.9],
+    ["M7", 50.368, 0.5],
+    ["M7", 50.368, 193.9],
+    ["M7", 54.208, 0.5],
+    ["M7", 54.208, 193.9],
+    ["M7", 58.048, 0.5],
+    ["M7", 58.048, 193.9],
+    ["M7", 61.888, 0.5],
+    ["M7", 61.888, 193.9],
+    ["M7", 65.728, 0.5],
+    ["M7", 65.728, 193.9],
+    ["M7", 69.568, 0.5],
+    ["M7", 69.568, 193.9],
+    ["M7", 73.408, 0.5],
+    ["M7", 73.408, 193.9],
+    ["M7", 77.248, 0.5],
+    ["M7", 77.248, 193.9],
+    ["M7", 81.088, 0.5],
+    ["M7", 81.088, 193.9],
+    ["M7", 84.928, 0.5],
+    ["M7", 84.928, 193.9],
+    ["M7", 88.768, 0.5],
+    ["M7", 88.768, 193.9],
+    ["M7", 92.608, 0.5],
+    ["M7", 92.608, 193.9],
+    ["M7", 96.448, 0.5],
+    ["M7", 96.448, 193.9],
+    ["M7", 100.288, 0.5],
+    ["M7", 100.288, 193.9],
+    ["M7", 104.128, 0.5],
+    ["M7", 104.128, 193.9],
+    ["M7", 108.736, 0.5],
+    ["M7", 108.736, 193.9],
+    ["M7", 114.048, 0.5],
+    ["M7", 114.048, 193.9],
+    ["M7", 119.36, 0.5],
+    ["M7", 119.36, 193.9],
+    ["M7", 124.672, 0.5],
+    ["M7", 124.672, 193.9],
 ]
 sources.VSS = [
     ["M6", 0.5, 3.072],
-    ["M6", 0.5, 6.144],
-    ["M6", 0.5, 9.216],
-    ["M6", 0.5, 12.288],
-    ["M6", 0.5, 15.36],
-    ["M6", 0.5, 18.432],
-    ["M6", 0.5, 21.504],
-    ["M6", 0.5, 24.576],
-    ["M6", 0.5, 27.648],
-    ["M6", 0.5, 30.72],
-    ["M6", 0.5, 33.792],
-    ["M6", 0.5, 36.864],
-    ["M6", 0.5, 39.936],
-    ["M6", 0.5, 43.008],
-    ["M6", 0.5, 46.08],
-    ["M6", 0.5, 49.152],
-    ["M6", 0.5, 52.224],
-    ["M6", 0.5, 55.296],
-    ["M6", 0.5, 58.368],
-    ["M6", 0.5, 61.44],
-    ["M6", 0.5, 64.512],
-    ["M6", 0.5, 67.584],
-    ["M6", 0.5, 70.656],
-    ["M6", 0.5, 73.728],
-    ["M6", 0.5, 76.8],
-    ["M6", 0.5, 79.872],
-    ["M6", 0.5, 82.944],
-    ["M6", 0.5, 86.016],
-    ["M6", 0.5, 89.088],
-    ["M6", 0.5, 92.16],
-    ["M6", 0.5, 95.232],
-    ["M6", 0.5, 98.304],
-    ["M6", 0.5, 101.376],
-    ["M6", 0.5, 104.448],
-    ["M6", 0.5, 107.52],
-    ["M6", 0.5, 110.592],
-    ["M6", 0.5, 113.664],
-    ["M6", 0.5, 116.736],
-    ["M6", 0.5, 119.808],
-    ["M6", 0.5, 122.88],
-    ["M6", 0.5, 125.952],
-    ["M6", 0.5, 129.024],
-    ["M6", 0.5, 132.096],
-    ["M6", 0.5, 135.168],
-    ["M6", 0.5, 138.24],
-    ["M6", 0.5, 141.312],
-    ["M6", 0.5, 144.384],
-    ["M6", 0.5, 147.456],
-    ["M6", 0.5, 150.528],
-    ["M6", 0.5, 153.6],
-    ["M6", 0.5, 156.672],
-    ["M6", 0.5, 159.744],
-    ["M6", 0.5, 162.816],
-    ["M6", 0.5, 165.888],
-    ["M6", 0.5, 168.96],
-    ["M6", 0.5, 172.032],
-    ["M6", 0.5, 175.104],
-    ["M6", 0.5, 178.176],
-    ["M6", 0.5, 181.248],
-    ["M6", 0.5, 184.32],
-    ["M6", 0.5, 187.392],
-    ["M6", 0.5, 190.464],
-    ["M6", 130.828, 3.072],
-    ["M6", 130.828, 6.144],
-    ["M6", 130.828, 9.216],
-    ["M6", 130.828, 12.288],
-    ["M6", 130.828, 15.36],
-    ["M6", 130.828, 18.432],
-    ["M6", 130.828, 21.504],
-    ["M6", 130.828, 24.576],
-    ["M6", 130.828, 27.648],
-    ["M6", 130.828, 30.72],
-    ["M6", 130.828, 33.792],
-    ["M6", 130.828, 36.864],
-    ["M6", 130.828, 39.936],
-    ["M6", 130.828, 43.008],
-    ["M6", 130.828, 46.08],
-    ["M6", 130.828, 49.152],
-    ["M6", 130.828, 52.224],
-    ["M6", 130.828, 55.296],
-    ["M6", 130.828, 58.368],
-    ["M6", 130.828, 61.44],
-    ["M6", 130.828, 64.512],
-    ["M6", 130.828, 67.584],
-    ["M6", 130.828, 70.656],
-    ["M6", 130.828, 73.728],
-    ["M6", 130.828, 76.8],
-    ["M6", 130.828, 79.872],
-    ["M6", 130.828, 82.944],
-    ["M6", 130.828, 86.016],
-    ["M6", 130.828, 89.088],
-    ["M6", 130.828, 92.16],
-    ["M6", 130.828, 95.232],
-    ["M6", 130.828, 98.304],
-    ["M6", 130.828, 101.376],
-    ["M6", 130.828, 104.448],
-    ["M6", 130.828, 107.52],
-    ["M6", 130.828, 110.592],
-    ["M6", 130.828, 113.664],
-    ["M6", 130.828, 116.736],
-    ["M6", 130.828, 119.808],
-    ["M6", 130.828, 122.88],
-    ["M6", 130.828, 125.952],
-    ["M6", 130.828, 129.024],
-    ["M6", 130.828, 132.096],
-    ["M6", 130.828, 135.168],
-    ["M6", 130.828, 138.24],
-    ["M6", 130.828, 141.312],
-    ["M6", 130.828, 144.384],
-    ["M6", 130.828, 147.456],
-    ["M6", 130.828, 150.528],
-    ["M6", 130.828, 153.6],
-    ["M6", 130.828, 156.672],
-    ["M6", 130.828, 159.744],
-    ["M6", 130.828, 162.816],
-    ["M6", 130.828, 165.888],
-    ["M6", 130.828, 168.96],
-    ["M6", 130.828, 172.032],
-    ["M6", 130.828, 175.104],
-    ["M6", 130.828, 178.176],
-    ["M6", 130.828, 181.248],
-    ["M6", 130.828, 184.32],
-    ["M6", 130.828, 187.392],
-    ["M6", 130.828, 190.464],
+    ["M6", 0.5, 8.384],
+    ["M6", 0.5, 13.696],
+    ["M6", 0.5, 19.008],
+    ["M6", 0.5, 24.32],
+    ["M6", 0.5, 29.632],
+    ["M6", 0.5, 34.944],
+    ["M6", 0.5, 40.256],
+    ["M6", 0.5, 45.568],
+    ["M6", 0.5, 50.176],
+    ["M6", 0.5, 54.016],
+    ["M6", 0.5, 57.856],
+    ["M6", 0.5, 61.696],
+    ["M6", 0.5, 65.536],
+    ["M6", 0.5, 69.376],
+    ["M6", 0.5, 73.216],
+    ["M6", 0.5, 77.056],
+    ["M6", 0.5, 80.896],
+    ["M6", 0.5, 84.736],
+    ["M6", 0.5, 88.576],
+    ["M6", 0.5, 92.416],
+    ["M6", 0.5, 96.256],
+    ["M6", 0.5, 100.096],
+    ["M6", 0.5, 103.936],
+    ["M6", 0.5, 107.776],
+    ["M6", 0.5, 111.616],
+    ["M6", 0.5, 115.456],
+    ["M6", 0.5, 119.296],
+    ["M6", 0.5, 123.136],
+    ["M6", 0.5, 126.976],
+    ["M6", 0.5, 130.816],
+    ["M6", 0.5, 134.656],
+    ["M6", 0.5, 138.496],
+    ["M6", 0.5, 142.336],
+    ["M6", 0.5, 146.944],
+    ["M6", 0.5, 152.256],
+    ["M6", 0.5, 157.568],
+    ["M6", 0.5, 162.88],
+    ["M6", 0.5, 168.192],
+    ["M6", 0.5, 173.504],
+    ["M6", 0.5, 178.816],
+    ["M6", 0.5, 184.128],
+    ["M6", 0.5, 189.44],
+    ["M6", 129.964, 3.072],
+    ["M6", 129.964, 8.384],
+    ["M6", 129.964, 13.696],
+    ["M6", 129.964, 19.008],
+    ["M6", 129.964, 24.32],
+    ["M6", 129.964, 29.632],
+    ["M6", 129.964, 34.944],
+    ["M6", 129.964, 40.256],
+    ["M6", 129.964, 45.568],
+    ["M6", 129.964, 50.176],
+    ["M6", 129.964, 54.016],
+    ["M6", 129.964, 57.856],
+    ["M6", 129.964, 61.696],
+    ["M6", 129.964, 65.536],
+    ["M6", 129.964, 69.376],
+    ["M6", 129.964, 73.216],
+    ["M6", 129.964, 77.056],
+    ["M6", 129.964, 80.896],
+    ["M6", 129.964, 84.736],
+    ["M6", 129.964, 88.576],
+    ["M6", 129.964, 92.416],
+    ["M6", 129.964, 96.256],
+    ["M6", 129.964, 100.096],
+    ["M6", 129.964, 103.936],
+    ["M6", 129.964, 107.776],
+    ["M6", 129.964, 111.616],
+    ["M6", 129.964, 115.456],
+    ["M6", 129.964, 119.296],
+    ["M6", 129.964, 123.136],
+    ["M6", 129.964, 126.976],
+    ["M6", 129.964, 130.816],
+    ["M6", 129.964, 134.656],
+    ["M6", 129.964, 138.496],
+    ["M6", 129.964, 142.336],
+    ["M6", 129.964, 146.944],
+    ["M6", 129.964, 152.256],
+    ["M6", 129.964, 157.568],
+    ["M6", 129.964, 162.88],
+    ["M6", 129.964, 168.192],
+    ["M6", 129.964, 173.504],
+    ["M6", 129.964, 178.816],
+    ["M6", 129.964, 184.128],
+    ["M6", 129.964, 189.44],
     ["M7", 3.2, 0.5],
     ["M7", 3.2, 193.9],
-    ["M7", 8.192, 0.5],
-    ["M7", 8.192, 193.9],
-    ["M7", 13.184, 0.5],
-    ["M7", 13.184, 193.9],
-    ["M7", 18.176, 0.5],
-    ["M7", 18.176, 193.9],
-    ["M7", 23.168, 0.5],
-    ["M7", 23.168, 193.9],
-    ["M7", 28.16, 0.5],
-    ["M7", 28.16, 193.9],
-    ["M7", 33.152, 0.5],
-    ["M7", 33.152, 193.9],
-    ["M7", 38.144, 0.5],
-    ["M7", 38.144, 193.9],
-    ["M7", 43.136, 0.5],
-    ["M7", 43.136, 193.9],
-    ["M7", 48.128, 0.5],
-    ["M7", 48.128, 193.9],
-    ["M7", 53.12, 0.5],
-    ["M7", 53.12, 193.9],
-    ["M7", 58.112, 0.5],
-    ["M7", 58.112, 193.9],
-    ["M7", 63.104, 0.5],
-    ["M7", 63.104, 193.9],
-    ["M7", 68.096, 0.5],
-    ["M7", 68.096, 193.9],
-    ["M7", 73.088, 0.5],
-    ["M7", 73.088, 193.9],
-    ["M7", 78.08, 0.5],
-    ["M7", 78.08, 193.9],
-    ["M7", 83.072, 0.5],
-    ["M7", 83.072, 193.9],
-    ["M7", 88.064, 0.5],
-    ["M7", 88.064, 193.9],
-    ["M7", 93.056, 0.5],
-    ["M7", 93.056, 193.9],
-    ["M7", 98.048, 0.5],
-    ["M7", 98.048, 193.9],
-    ["M7", 103.04, 0.5],
-    ["M7", 103.04, 193.9],
-    ["M7", 108.032, 0.5],
-    ["M7", 108.032, 193.9],
-    ["M7", 113.024, 0.5],
-    ["M7", 113.024, 193.9],
-    ["M7", 118.016, 0.5],
-    ["M7", 118.016, 193.9],
-    ["M7", 123.008, 0.5],
-    ["M7", 123.008, 193.9],
-    ["M7", 128.0, 0.5],
-    ["M7", 128.0, 193.9],
+    ["M7", 8.512, 0.5],
+    ["M7", 8.512, 193.9],
+    ["M7", 13.824, 0.5],
+    ["M7", 13.824, 193.9],
+    ["M7", 19.136, 0.5],
+    ["M7", 19.136, 193.9],
+    ["M7", 24.448, 0.5],
+    ["M7", 24.448, 193.9],
+    ["M7", 29.76, 0.5],
+    ["M7", 29.76, 193.9],
+    ["M7", 34.368, 0.5],
+    ["M7", 34.368, 193.9],
+    ["M7", 38.208, 0.5],
+    ["M7", 38.208, 193.9],
+    ["M7", 42.048, 0.5],
+    ["M7", 42.048, 193.9],
+    ["M7", 45.888, 0.5],
+    ["M7", 45.888, 193.9],
+    ["M7", 49.728, 0.5],
+    ["M7", 49.728, 193.9],
+    ["M7", 53.568, 0.5],
+    ["M7", 53.568, 193.9],
+    ["M7", 57.408, 0.5],
+    ["M7", 57.408, 193.9],
+    ["M7", 61.248, 0.5],
+    ["M7", 61.248, 193.9],
+    ["M7", 65.088, 0.5],
+    ["M7", 65.088, 193.9],
+    ["M7", 68.928, 0.5],
+    ["M7", 68.928, 193.9],
+    ["M7", 72.768, 0.5],
+    ["M7", 72.768, 193.9],
+    ["M7", 76.608, 0.5],
+    ["M7", 76.608, 193.9],
+    ["M7", 80.448, 0.5],
+    ["M7", 80.448, 193.9],
+    ["M7", 84.288, 0.5],
+    ["M7", 84.288, 193.9],
+    ["M7", 88.128, 0.5],
+    ["M7", 88.128, 193.9],
+    ["M7", 91.968, 0.5],
+    ["M7", 91.968, 193.9],
+    ["M7", 95.808, 0.5],
+    ["M7", 95.808, 193.9],
+    ["M7", 99.648, 0.5],
+    ["M7", 99.648, 193.9],
+    ["M7", 103.488, 0.5],
+    ["M7", 103.488, 193.9],
+    ["M7", 108.096, 0.5],
+    ["M7", 108.096, 193.9],
+    ["M7", 113.408, 0.5],
+    ["M7", 113.408, 193.9],
+    ["M7", 118.72, 0.5],
+    ["M7", 118.72, 193.9],
+    ["M7", 124.032, 0.5],
+    ["M7", 124.032, 193.9],
 ]

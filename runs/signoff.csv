@@ -1,0 +1,25 @@
+name,figure,value
+dpc,bench_cycles,12873
+dpc,bench_deadlock_cycles,120
+dpc,bench_discard_restart_cycles,32
+dpc,bench_purge_pass_cycles,256
+dpc,bench_rel_rate_pct,100
+dpc,bench_req_rate_pct,100
+dpc,bench_stalled_discard_entries,8
+dpc,bench_ur_drain_cycles,104
+dpc,bench_ur_restart_cycles,24
+dpc,bench_workload_end_ns,3662
+dpc,bench_workload_start_ns,441
+dpc,cell_area_um2,11234.3
+dpc,core_area_um2,23977.5
+dpc,die_area_um2,25362.2
+dpc,excepted_endpoints,37208
+dpc,exceptions,20
+dpc,hold_slack_ns,0.018024
+dpc,max_delays_ns,11.111
+dpc,period_ns,1.111
+dpc,power_mw,93.9106
+dpc,setup_slack_ns,0.061842
+dpc,synth_cells,68360
+dpc,timed_endpoints,43564
+dpc,wire_length_um,659533
