@@ -296,8 +296,8 @@ Floorplan
 
 The core is sized from the synthesized cell and macro area at 52%
 utilization, as a 3:2 rectangle with its long edges west and east. With 40
-entries that is 127.4 um wide by 190.1 um tall (24,224 um², run
-``runs/002-entry-count.rst``).
+entries and the synthesis of run 006 that is 126.1 um wide by 190.1 um
+tall (23,977 um² at 51.9%, ``runs/006-grid-and-full-signoff.rst``).
 
 * Station k owns the k-th quarter of the core from the north edge, and its
   pins sit on the west edge of that band, station 0 at the north end.
@@ -344,7 +344,9 @@ clock pin. The clock enters at mid-height on the east edge. The tree is
 built from a centre tap, with every gated net listed so that gated and free
 branches are balanced, and the macro clock pins hang on the register tree.
 
-The grid has M1 and M2 rails, M5 and M6 straps and M7 straps. The supply
+The grid has M1 and M2 rails, M5 straps (0.504 um every 2.688 um) and M6
+and M7 straps (0.544 um, 3.84 um apart in a middle band and 5.312 um toward
+the edges that the other layer feeds). The supply
 pins are the M7 strap ends on the north and south edges and the M6 strap
 ends on the west and east edges, because the switch reaches the block only
 at its edges and has no layer above M7. The sign-off IR run is fed at these

@@ -25,23 +25,23 @@ Each figure names the run that gave it; `runs/` has the records.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock at SS, 5% OCV, 30 ps setup uncertainty | setup slack >= 0 | +96.2 ps | runs/005 |
-| hold at FF (and SS), 8 ps uncertainty | hold slack >= 0 | +13.1 ps | runs/005 |
-| clock insertion delay on `clk` | at most 350 ps | 236.6 to 280.2 ps | runs/005 |
-| clock skew on `clk` | at most 80 ps | 43.6 ps | runs/005 |
-| port budgets, driver, load, derates | as specified | sdc, constrained, exceptions and clocks checks pass | runs/005 |
-| floorplan | 3:2 at 52% starting utilization | 127.4 x 190.1 um core at 52.1%, `make check-floorplan` passes | runs/002 |
-| layers | M1 to M7 only, nothing above M7 in the GDS | technology and GDS check pass | runs/005 |
-| grid straps | at most 30% of M6 and M7 tracks | M6 26.5%, M7 26.6% | runs/005 |
+| core clock at SS, 5% OCV, 30 ps setup uncertainty | setup slack >= 0 | +61.8 ps at SS, TNS 0 | runs/006 |
+| hold at FF (and SS), 8 ps uncertainty | hold slack >= 0 | +18.0 ps at FF, +40.3 ps at SS | runs/006 |
+| clock insertion delay on `clk` | at most 350 ps | 268.6 to 312.8 ps at SS | runs/006 |
+| clock skew on `clk` | at most 80 ps | 44.1 ps at SS | runs/006 |
+| port budgets, driver, load, derates | as specified | sdc, constrained, exceptions and clocks checks pass | runs/006 |
+| floorplan | 3:2 at 52% starting utilization | 126.1 x 190.1 um core at 51.9%, `make check-floorplan` passes | runs/006 |
+| layers | M1 to M7 only, nothing above M7 in the GDS | technology and GDS check pass; LVS passes | runs/006 |
+| grid straps | at most 30% of M6 and M7 tracks | M6 29.7%, M7 29.9% | runs/006 |
 | Vt mix | SLVT at most 32% of cells | 1.8% SLVT | runs/005 |
-| static IR drop per rail | at most 3% | 5.80% VDD, 5.79% VSS (open) | runs/005 |
+| static IR drop per rail, fed at the edges | at most 3% | 3.69% VDD, 3.61% VSS (open) | runs/006 |
 | request and release rate per station | 100% | 100% and 100% | bench `test=workload`, runs/004 |
 | block of a triggered port | within 4 cycles | 2 cycles | bench `test=contain` |
 | propagation | one cycle per step | one cycle per step over a 15-step chain | bench `test=contain` |
 | full purge pass | 256 cycles | 256 cycles | bench `test=purge` |
-| size | about 50,000 instances | 70,101 cells synthesized, 87,669 placed, at 40 entries (open) | runs/002 |
+| size | about 50,000 instances | 68,360 cells synthesized, 87,896 placed, at 40 entries (open) | runs/002 |
 | mutants | 26 of 30, 14 of 20 | 27 of 30, 17 of 20 | runs/004 |
-| sign-off | SIGNOFF PASS | no complete run yet (open) | runs/005 |
+| sign-off | SIGNOFF PASS | SIGNOFF FAIL before the pending list: 25 checks pass, crossings, ir and drc fail (open) | runs/006 |
 
 ## Using it
 
@@ -60,7 +60,15 @@ when `signoff run signoff/dpc.toml` prints SIGNOFF PASS.
 | `make views` | hand-off views in `build/views/` |
 | `make model` | the Murphi protocol models (outside CI) |
 
-`build/` holds every result and can be removed at any time.
+`build/` holds every result and can be removed at any time. The block is
+flat, so it needs no flat timing across a hierarchy.
+
+Our own checks beside the sign-off command: the scan flush through every
+chain (`make scan-flush`), the four-state reset check (`make xcheck`), clock
+insertion and skew (`make check-clock-routed`), the floorplan and scan
+targets (`make check-floorplan`), the strap share (`make check-straps`), the
+Vt share (`make check-vt`) and the seven-layer checks (`make tech-check`).
+Each has been seen to fail on a bad input.
 
 ## Documents
 
