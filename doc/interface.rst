@@ -463,7 +463,8 @@ are bypassed. The ready and valid outputs of a domain are low, and
 ``port_block`` is all ones, in every cycle in which that domain's
 synchronized reset is asserted. The synchronized reset asserts at the
 second rising edge after the pin goes low and releases at the second rising
-edge after it goes high.
+edge after it goes high. The gating of the outputs asserts and releases
+at the same edges.
 
 Core reset alone (``rst_n``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -332,8 +332,11 @@ uncertainty. Paths that would be long are registered in the RTL:
 * The prepared free entry and log slot take the priority search off the
   arbitration path.
 * The clock-gate enables come from registers only.
-* A second copy of the reset synchronizer's last stage gates the outputs,
-  apart from the reset tree.
+* The reset synchronizer's last stage drives two bypass cells, one for the
+  reset tree and one for the output gating, so that the outputs do not
+  wait behind the reset tree. Each bypass is a kit AND-OR cell with
+  ``scan_mode`` beside the raw pin, so that case analysis blocks the pin in
+  functional mode.
 
 Clock tree, grid and layers
 ---------------------------

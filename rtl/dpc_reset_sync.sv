@@ -9,19 +9,41 @@ module dpc_reset_sync (
 
   logic stage1;
   logic stage2;
-  logic stage2_outputs;
 
-  // The flops have no reset, so the pin reaches the outputs only through clock edges. The second stage is built
-  // twice from one first stage, so that the output gating does not wait behind the reset tree of every flop and
-  // both copies always agree.
+  // The flops have no reset, so the pin reaches the outputs only through clock edges.
   always_ff @(posedge clk) begin
     stage1 <= rst_n;
     stage2 <= stage1;
-    stage2_outputs <= stage1;
   end
 
   // SCAN BYPASS
-  assign rst = scan_mode ? ~rst_n : ~stage2;
-  assign rst_outputs = scan_mode ? ~rst_n : ~stage2_outputs;
+
+  // Each bypass is a kit AND-OR cell with scan_mode on the gate beside the raw pin, so that holding scan_mode low
+  // blocks the pin at that gate. Left to synthesis, the mux was built with a consensus term that passes the pin
+  // whatever scan_mode is. The output gating has a bypass of its own, so that it does not wait behind the reset
+  // tree of every flop.
+  logic pin_reset;
+  logic synchronized_reset;
+  logic functional_mode;
+
+  assign pin_reset = ~rst_n;
+  assign synchronized_reset = ~stage2;
+  assign functional_mode = ~scan_mode;
+
+  AO22x2_ASAP7_75t_L u_bypass (
+    .A1(scan_mode),
+    .A2(pin_reset),
+    .B1(functional_mode),
+    .B2(synchronized_reset),
+    .Y (rst)
+  );
+
+  AO22x2_ASAP7_75t_L u_bypass_outputs (
+    .A1(scan_mode),
+    .A2(pin_reset),
+    .B1(functional_mode),
+    .B2(synchronized_reset),
+    .Y (rst_outputs)
+  );
 
 endmodule
