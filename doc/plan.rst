@@ -294,10 +294,16 @@ outstanding capacity.
 Floorplan
 ---------
 
-The core is sized from the synthesized cell and macro area at 52%
-utilization, as a 3:2 rectangle with its long edges west and east. With 40
-entries and the synthesis of run 006 that is 126.1 um wide by 190.1 um
-tall (23,977 um² at 51.9%, ``runs/006-grid-and-full-signoff.rst``).
+The outline is fixed at the size that 52% starting utilization gave the
+frozen RTL at 40 entries: 8,698 um² of cells and 3,747 um² of macros
+(run 006) over 0.52 give 23,932 um². As a 3:2 rectangle with its long
+edges west and east, in width steps of 0.432 um (site and M5 pitch) and
+height steps of 2.16 um (rows and M4 pitch), that is a core of
+126.144 x 190.080 um. With the 2.16 um ring for the pins and the grid's
+edge it gives a die of 130.464 x 194.400 um (25,362 um², against the
+outline goal of 25,400 um²). ``flow/floorplan.tcl`` holds these figures as
+values and stops when a netlist would fill more than 56% of the core at the
+start, so that every later change fits inside the outline.
 
 * Station k owns the k-th quarter of the core from the north edge, and its
   pins sit on the west edge of that band, station 0 at the north end.

@@ -281,10 +281,16 @@ report_timing_summary tree
 
 # TIMING REPAIR, BOTH CORNERS
 
-# Hold is repaired with 20 ps in hand, because extraction reads the short paths into the SRAMs a little faster than
-# placement estimates do.
+# The SRAM inputs keep 15 ps more hold in hand than the registers and ports, because extraction reads the short
+# paths into them a little faster than placement estimates do. The added uncertainty lives only in this session.
+# A margin of 20 ps at every end padded 6,300 more paths, most of them scan links between neighbouring flops.
+set macro_clock_pins [get_pins -of_objects [get_cells -filter "ref_name =~ fake*"] -filter "direction == input && is_clock"]
+set_clock_uncertainty -hold 23 $macro_clock_pins
 repair_timing -setup -repair_tns 100
-repair_timing -hold -hold_margin 20
+repair_timing -hold -hold_margin 5
+
+# Hold buffers that share a net with a long path cost it setup slack, which a second setup pass takes back.
+repair_timing -setup -repair_tns 100
 detailed_placement
 check_placement
 estimate_parasitics -placement

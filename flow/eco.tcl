@@ -53,7 +53,8 @@ foreach inst [$block getInsts] {
 global_route -start_incremental
 repair_design
 repair_timing -setup -repair_tns 100
-repair_timing -hold -hold_margin 15
+# On sign-off's own parasitics 5 ps of hold are kept in hand everywhere, for the top's flat timing.
+repair_timing -hold -hold_margin 5
 
 # Only new and resized cells move: the others are locked while the rows are legalized.
 set locked {}

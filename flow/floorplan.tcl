@@ -5,9 +5,16 @@ set dbu [$block getDefUnits]
 
 # CORE SIZE
 
-# Core from the synthesized area at 52% utilization, macros included, 3:2 with the long edges west and east.
-set utilization 0.52
-set height_over_width 1.5
+# The outline is fixed at the size that 52% starting utilization gave the frozen RTL (doc/plan.rst, Floorplan).
+# Width steps of 0.432 um fit both the site and the M5 pitch; height steps of 2.16 um fit both the rows and the M4 pitch.
+set core_width 126.144
+set core_height 190.080
+set margin 2.16
+set die_width [expr {$core_width + 2 * $margin}]
+set die_height [expr {$core_height + 2 * $margin}]
+
+# A netlist that no longer fits the outline at the planned density stops here, ahead of placement.
+set max_utilization 0.56
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -19,15 +26,13 @@ foreach inst [$block getInsts] {
         set cell_area [expr {$cell_area + $area}]
     }
 }
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
-
-# Width steps of 0.432 um fit both the site and the M5 pitch; height steps of 2.16 um fit both the rows and the M4 pitch.
-set core_width [expr {0.432 * round(sqrt($core_area / $height_over_width) / 0.432)}]
-set core_height [expr {2.16 * round($core_area / $core_width / 2.16)}]
-set margin 2.16
-set die_width [expr {$core_width + 2 * $margin}]
-set die_height [expr {$core_height + 2 * $margin}]
-puts [format "FLOORPLAN cells %.1f um2, macros %.1f um2, core %.3f x %.3f um" $cell_area $macro_area $core_width $core_height]
+set utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
+puts [format "FLOORPLAN cells %.1f um2, macros %.1f um2, core %.3f x %.3f um, utilization %.1f%%" \
+    $cell_area $macro_area $core_width $core_height [expr {100 * $utilization}]]
+if {$utilization > $max_utilization} {
+    error [format "synthesized area takes %.1f%% of the fixed core, over %.0f%%" [expr {100 * $utilization}] \
+        [expr {100 * $max_utilization}]]
+}
 
 initialize_floorplan -site asap7sc7p5t \
     -die_area [list 0 0 $die_width $die_height] \

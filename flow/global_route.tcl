@@ -51,8 +51,12 @@ puts "ANTENNA violations after repair: [check_antennas]"
 
 global_route -start_incremental
 repair_design
+# The SRAM inputs keep 10 ps more hold in hand than the registers and ports, for the difference between global
+# routes and extraction. The added uncertainty lives only in this session.
+set macro_clock_pins [get_pins -of_objects [get_cells -filter "ref_name =~ fake*"] -filter "direction == input && is_clock"]
+set_clock_uncertainty -hold 18 $macro_clock_pins
 repair_timing -setup -repair_tns 100
-repair_timing -hold -hold_margin 15
+repair_timing -hold -hold_margin 5
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing

@@ -13,8 +13,7 @@ estimate_parasitics -placement
 # TIMING REPAIR, BOTH CORNERS
 
 repair_timing -setup -repair_tns 100
-# Hold is repaired on ideal clocks with 10 ps in hand; the tree trial shows what the real skew takes.
-repair_timing -hold -hold_margin 10
+# Hold waits for the clock tree: on ideal clocks it padded 1,500 paths that the tree's own skew decides.
 detailed_placement
 check_placement
 estimate_parasitics -placement

@@ -84,3 +84,9 @@ min = 100
 [[goal]]
 figure = "bench_rel_rate_pct"
 min = 100
+
+# OUTLINE AT RTL FREEZE
+# 3:2 die from 52% starting utilization of the frozen RTL at 40 entries per destination
+[[goal]]
+figure = "die_area_um2"
+max = 25400
