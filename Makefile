@@ -241,6 +241,30 @@ scan-flush-selftest: $(RESULTS)/6_repair.odb
 
 # The equivalence target comes with the tool commands (tools/tools.mk).
 
+# TIMING EXCEPTIONS
+
+# Endpoints under each exception of each mode, on the placed database. In mode func no exception may cover a path
+# that the clock or a port budget should time. The self-test adds a false path from port_contain, which must be
+# refused.
+EXCEPTIONS := $(BUILD)/exceptions
+.PHONY: exceptions exceptions-selftest
+
+exceptions: $(RESULTS)/6_repair.odb
+	@for mode in func shift; do \
+	    STAGE_INPUT=6_repair.odb DPC_MODE=$$mode EXCEPTION_DIR=$(EXCEPTIONS) $(LAYOUT) scripts/exception_endpoints.tcl \
+	        > $(EXCEPTIONS).$$mode.log 2>&1 || { tail -20 $(EXCEPTIONS).$$mode.log; exit 1; }; \
+	    grep -E '^(EXCEPTION|FAIL)' $(EXCEPTIONS)/$$mode.rpt; \
+	done
+
+exceptions-selftest: $(RESULTS)/6_repair.odb
+	@mkdir -p $(EXCEPTIONS)/bad
+	cat $(SDC) tests/cases/blanket_exception.sdc > $(EXCEPTIONS)/bad/dpc.sdc
+	@if STAGE_INPUT=6_repair.odb DPC_MODE=func SDC=$(EXCEPTIONS)/bad/dpc.sdc EXCEPTION_DIR=$(EXCEPTIONS)/bad \
+	    $(LAYOUT) scripts/exception_endpoints.tcl > $(EXCEPTIONS)/bad.log 2>&1; then \
+	    echo "exception check passed a false path over functional inputs"; exit 1; fi
+	@grep -m3 '^FAIL' $(EXCEPTIONS)/bad/func.rpt
+	@echo "exception check self-test passed: the added false path was refused"
+
 # SIGN-OFF, EARLY
 
 early: $(RESULTS)/6_repair.odb
@@ -272,3 +296,4 @@ include ci.mk
 model:
 	command -v rumur >/dev/null || { apt-get update -q && apt-get install -y -q rumur; }
 	$(MAKE) -C model BUILD=$(abspath $(BUILD))/model
+
