@@ -55,9 +55,9 @@ define stamp
 endef
 
 FORCE:
-.PHONY: FORCE all tech tech-check tech-check-selftest synth floorplan place cts route eco gds views signoff check-clock check-clock-routed check-clock-selftest \
+.PHONY: FORCE all tech tech-check tech-check-selftest synth floorplan place cts route eco gds signoff check-clock check-clock-routed check-clock-selftest \
         check-vt-final check-floorplan check-straps check-vt \
-        equivalence early clean power-sources
+        equivalence early clean power-sources floorplan-picture drop-map
 
 all: place
 
@@ -149,38 +149,138 @@ $(RESULTS)/final.gds: $(RESULTS)/final.odb scripts/merge_gds.py
 # HAND-OFF VIEWS
 
 export VIEWS := $(BUILD)/views
-VIEW_FILES := $(foreach corner,SS TT FF,$(VIEWS)/dpc_$(corner).lib) $(VIEWS)/dpc.lef $(VIEWS)/dpc.gds $(VIEWS)/dpc.v \
-    $(VIEWS)/dpc.sdc $(VIEWS)/dpc.png
+VIEW_WORK := $(VIEWS)/work
+VIEW_CORNERS := SS TT FF
+VIEW_MODES := func shift
+VIEW_FILES := $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/dpc_$(corner).lib $(VIEWS)/dpc_$(corner).spef) $(VIEWS)/dpc.lef \
+    $(VIEWS)/dpc.gds $(VIEWS)/dpc.v $(foreach mode,$(VIEW_MODES),$(VIEWS)/dpc_$(mode).sdc) $(VIEWS)/asap7_7m.lef \
+    $(VIEWS)/dpc.png $(VIEWS)/model_compare.rpt
+VIEW_CHECKS := $(VIEW_WORK)/tech.ok $(VIEW_WORK)/abstract.ok $(foreach mode,$(VIEW_MODES),$(VIEW_WORK)/sdc_$(mode).ok)
 
-views: $(VIEW_FILES)
+# The routed design is timed for the model comparison on sign-off's own parasitics, CORNER standing for the corner.
+DESIGN_SPEF ?= $(BUILD)/signoff/full/parasitics/CORNER.spef
 
-# The timing models are written from a copy of the constraints without the driving cell of the inputs, which
-# would otherwise count into every arc of the model.
-$(VIEWS)/dpc_views.sdc: $(SDC)
+.PHONY: views views-compare-selftest views-check-selftest
+
+views: $(VIEW_FILES) $(VIEW_CHECKS) tech-check
+	@tail -1 $(VIEWS)/model_compare.rpt
+	@echo "views in $(VIEWS): $(notdir $(VIEW_FILES))"
+
+# The models are written from a copy of the constraints without the driving cell of the inputs, which would
+# otherwise count into every arc of the model. They take the flow's mode, which times the shift paths at the
+# functional clock beside the functional ones, so that the scan ports get their arcs too.
+$(VIEW_WORK)/dpc_model.sdc: $(SDC)
 	@mkdir -p $(dir $@)
 	grep -v '^set_driving_cell' $< > $@
 
-$(VIEWS)/dpc_%.lib: $(RESULTS)/final.odb $(VIEWS)/dpc_views.sdc flow/views.tcl
-	VIEW_CORNER=$* VIEW_LIBS="$(LIB_$*)" VIEW_SDC=$(VIEWS)/dpc_views.sdc DPC_MODE=func \
-	    $(LAYOUT) flow/views.tcl > $(VIEWS)/dpc_$*.log 2>&1 || { tail -20 $(VIEWS)/dpc_$*.log; exit 1; }
+$(VIEWS)/dpc_%.lib $(VIEWS)/dpc_%.spef: $(RESULTS)/final.odb $(VIEW_WORK)/dpc_model.sdc flow/views.tcl
+	VIEW_CORNER=$* VIEW_LIBS="$(LIB_$*)" VIEW_SDC=$(VIEW_WORK)/dpc_model.sdc DPC_MODE=layout \
+	    $(LAYOUT) flow/views.tcl > $(VIEW_WORK)/dpc_$*.log 2>&1 || { tail -20 $(VIEW_WORK)/dpc_$*.log; exit 1; }
 
 # The SS session writes the abstract too.
 $(VIEWS)/dpc.lef: $(VIEWS)/dpc_SS.lib
+	@test -s $@
 
 $(VIEWS)/dpc.gds: $(RESULTS)/final.gds
+	@mkdir -p $(dir $@)
 	cp $< $@
 
 $(VIEWS)/dpc.v: $(RESULTS)/final.odb
+	@mkdir -p $(dir $@)
 	cp $(RESULTS)/final.v $@
 
-$(VIEWS)/dpc.sdc: $(SDC)
+$(VIEWS)/asap7_7m.lef: $(TECH_LEF)
 	@mkdir -p $(dir $@)
 	cp $< $@
 
+# One SDC a mode, with the reference register and every budget written out.
+$(foreach mode,$(VIEW_MODES),$(VIEWS)/dpc_$(mode).sdc): $(VIEWS)/dpc_%.sdc: $(RESULTS)/final.odb $(SDC) flow/views_sdc.tcl \
+        $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/dpc_$(corner).spef)
+	DPC_MODE=$* VIEW_LIBS_SS="$(LIB_SS)" VIEW_LIBS_TT="$(LIB_TT)" VIEW_LIBS_FF="$(LIB_FF)" \
+	    $(LAYOUT) flow/views_sdc.tcl > $(VIEW_WORK)/dpc_$*_sdc.log 2>&1 || { tail -20 $(VIEW_WORK)/dpc_$*_sdc.log; exit 1; }
+
 $(VIEWS)/dpc.png: $(RESULTS)/final.odb scripts/picture.tcl
-	@mkdir -p $(dir $@)
+	@mkdir -p $(VIEW_WORK)
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(RESULTS)/final.def PICTURE=$@ \
-	    openroad -no_splash -exit scripts/picture.tcl > $(VIEWS)/picture.log 2>&1 || { tail -5 $(VIEWS)/picture.log; exit 1; }
+	    openroad -no_splash -exit scripts/picture.tcl > $(VIEW_WORK)/picture.log 2>&1 || { tail -5 $(VIEW_WORK)/picture.log; exit 1; }
+
+# MODEL COMPARISON
+
+$(VIEW_WORK)/timing_%.txt: $(RESULTS)/final.odb $(VIEW_WORK)/dpc_model.sdc flow/views_timing.tcl
+	@test -f $(subst CORNER,$*,$(DESIGN_SPEF)) || { echo "no parasitics $(subst CORNER,$*,$(DESIGN_SPEF)) to time the design"; exit 1; }
+	VIEW_CORNER=$* VIEW_LIBS="$(LIB_$*)" VIEW_SDC=$(VIEW_WORK)/dpc_model.sdc DPC_MODE=layout DESIGN_SPEF=$(DESIGN_SPEF) \
+	    VIEW_TIMING=$@ $(LAYOUT) flow/views_timing.tcl > $(VIEW_WORK)/timing_$*.log 2>&1 \
+	    || { tail -20 $(VIEW_WORK)/timing_$*.log; exit 1; }
+
+$(VIEWS)/model_compare.rpt: $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/dpc_$(corner).lib $(VIEW_WORK)/timing_$(corner).txt) \
+        scripts/compare_models.py
+	python3 scripts/compare_models.py $@ \
+	    $(foreach corner,$(VIEW_CORNERS),--corner $(corner) $(VIEWS)/dpc_$(corner).lib $(VIEW_WORK)/timing_$(corner).txt)
+
+# The comparison must refuse a model cut off halfway and a design report that lacks one port group.
+views-compare-selftest: $(VIEWS)/dpc_SS.lib $(VIEW_WORK)/timing_SS.txt
+	@mkdir -p $(VIEW_WORK)/selftest
+	head -c $$(( $$(stat -c %s $(VIEWS)/dpc_SS.lib) / 2 )) $(VIEWS)/dpc_SS.lib > $(VIEW_WORK)/selftest/truncated.lib
+	@if python3 scripts/compare_models.py $(VIEW_WORK)/selftest/truncated.rpt \
+	        --corner SS $(VIEW_WORK)/selftest/truncated.lib $(VIEW_WORK)/timing_SS.txt; then \
+	    echo "model comparison passed a truncated model"; exit 1; fi
+	grep -v '^port_contain' $(VIEW_WORK)/timing_SS.txt > $(VIEW_WORK)/selftest/no_contain.txt
+	@if python3 scripts/compare_models.py $(VIEW_WORK)/selftest/no_contain.rpt \
+	        --corner SS $(VIEWS)/dpc_SS.lib $(VIEW_WORK)/selftest/no_contain.txt; then \
+	    echo "model comparison passed a design report without port_contain"; exit 1; fi
+	@echo "model comparison self-test passed: both bad inputs were refused"
+
+# VIEW CHECKS
+
+$(VIEW_WORK)/tech.ok: $(VIEWS)/asap7_7m.lef $(VIEWS)/dpc.gds tech/check_tech.py
+	@mkdir -p $(VIEW_WORK)
+	$(PYTHON_KLAYOUT) tech/check_tech.py $(VIEWS)/asap7_7m.lef --gds $(VIEWS)/dpc.gds --layers $(LAYER_PROPERTIES)
+	@touch $@
+
+check_abstract = VIEW_TECH_LEF=$(VIEWS)/asap7_7m.lef VIEW_LEF=$(1) openroad -no_splash -exit flow/views_lef_check.tcl
+
+$(VIEW_WORK)/abstract.ok: $(VIEWS)/dpc.lef $(VIEWS)/asap7_7m.lef flow/views_lef_check.tcl
+	set -o pipefail; $(call check_abstract,$<) 2>&1 | grep -E '^(SUPPLY|SIGNAL|OBSTRUCTIONS|FAIL|abstract)'
+	@touch $@
+
+# A mode's SDC reads on its own in a fresh timer with the netlist, without a message, and sources nothing.
+check_sdc = VIEW_LIBS="$(LIB_SS)" VIEW_NETLIST=$(VIEWS)/dpc.v CHECK_SDC=$(1) sta -no_splash -exit flow/views_sdc_check.tcl \
+        > $(2) 2>&1 && ! grep -nE '^\s*source|::env|getenv' $(1) && head -1 $(1) | grep -q '^\# Generated' \
+    && awk '/^CONSTRAINTS BEGIN/ { inside = 1; next } /^CONSTRAINTS END/ { done = 1; inside = 0 } \
+        inside { print; messages++ } END { exit !(done && !messages) }' $(2)
+
+$(VIEW_WORK)/sdc_%.ok: $(VIEWS)/dpc_%.sdc $(VIEWS)/dpc.v flow/views_sdc_check.tcl
+	$(call check_sdc,$<,$(VIEW_WORK)/sdc_$*.log) || { echo "$< does not read on its own"; exit 1; }
+	@touch $@
+
+# The checks must refuse an SDC that names a missing port and an abstract without its VDD pin.
+views-check-selftest: $(VIEWS)/dpc_func.sdc $(VIEWS)/dpc.lef $(VIEWS)/dpc.v $(VIEWS)/asap7_7m.lef
+	@mkdir -p $(VIEW_WORK)/selftest
+	{ cat $(VIEWS)/dpc_func.sdc; echo 'set_false_path -from [get_ports no_such_port]'; } > $(VIEW_WORK)/selftest/unmatched.sdc
+	@if $(call check_sdc,$(VIEW_WORK)/selftest/unmatched.sdc,$(VIEW_WORK)/selftest/unmatched.log); then \
+	    echo "SDC check passed a constraint on a missing port"; exit 1; fi
+	sed '/^  PIN VDD$$/,/^  END VDD$$/d' $(VIEWS)/dpc.lef > $(VIEW_WORK)/selftest/no_vdd.lef
+	@if $(call check_abstract,$(VIEW_WORK)/selftest/no_vdd.lef) > $(VIEW_WORK)/selftest/no_vdd.log 2>&1; then \
+	    echo "abstract check passed a LEF without VDD"; exit 1; fi
+	@grep -E '^(FAIL|abstract)' $(VIEW_WORK)/selftest/no_vdd.log
+	@echo "view check self-test passed: both bad inputs were refused"
+
+# PICTURES
+
+# The committed doc/floorplan.png is made by this target.
+floorplan-picture: $(BUILD)/floorplan.png
+	cp $< doc/floorplan.png
+
+$(BUILD)/floorplan.png: $(RESULTS)/3_pdn.odb scripts/floorplan_picture.py
+	$(PYTHON_KLAYOUT) scripts/floorplan_picture.py $@ $(RESULTS)/3_pdn.def $(CHECK_LEFS)
+
+# Drop maps from the node voltages of sign-off's static IR analysis of the final layout.
+IR_DIR ?= $(BUILD)/signoff/full/ir
+
+drop-map: $(BUILD)/ir_VDD.png $(BUILD)/ir_VSS.png
+
+$(BUILD)/ir_VDD.png $(BUILD)/ir_VSS.png: $(BUILD)/ir_%.png: $(IR_DIR)/%.voltage.csv $(IR_DIR)/%.log $(RESULTS)/final.def scripts/drop_map.py scripts/floorplan_picture.py
+	$(PYTHON_KLAYOUT) -B scripts/drop_map.py $@ $< $(RESULTS)/final.def $(MACRO_LEFS)
 
 # CHECKS
 
@@ -296,4 +396,3 @@ include ci.mk
 model:
 	command -v rumur >/dev/null || { apt-get update -q && apt-get install -y -q rumur; }
 	$(MAKE) -C model BUILD=$(abspath $(BUILD))/model
-

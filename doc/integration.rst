@@ -1,76 +1,297 @@
 Integration notes
 =================
 
-Puyo-DPC is one flat hard block, ``dpc``, placed beside the switch crossbar.
-These notes are for the chip integrator. The behaviour at the ports is in
-``doc/interface.rst``.
+Puyo-DPC is one flat hard block, ``dpc``, placed beside the switch crossbar
+and closed in ASAP7 on the seven-metal stack (M1 to M7). These notes give
+what the switch needs to place, feed, clock and time it. The behaviour at
+the ports is in ``doc/interface.rst``.
 
-Views
------
+Figures marked (006) come from the layout and sign-off of run 006
+(``runs/006-grid-and-full-signoff.rst``) or from ``make views`` on that
+layout, and will be replaced by those of the final run.
 
-``make views`` builds the hand-off views from the committed sources into
-``build/views/``:
+Outline
+-------
 
-.. list-table::
-   :header-rows: 1
-
-   * - view
-     - use
-   * - ``dpc.gds``
-     - layout, M1 to M7 only, macros merged
-   * - ``dpc.lef``
-     - abstract with pins and obstructions on M1 to M7
-   * - ``dpc_SS.lib``, ``dpc_TT.lib``, ``dpc_FF.lib``
-     - timing model, written in one session per corner
-   * - ``dpc.v``
-     - final netlist
-   * - ``dpc_SS.spef``, ``dpc_FF.spef``
-     - parasitics
-   * - ``dpc_func.sdc``, ``dpc_shift.sdc``
-     - constraints by mode
-   * - ``asap7_7m.lef``
-     - the seven-layer technology LEF
-
-The seven-layer technology is derived from the installed ASAP7 kit at build
-time (``tech/``). It removes M8, M9 and every layer above them with their
-vias and via rules, and writes tracks for M1 to M7 only.
+The die is 130.464 x 194.400 um (006), with its origin at the lower left
+corner. The core is inset by 2.16 um on every side and holds the cell
+rows, the eight ``fakeregfile_128x64`` scoreboard banks and the four
+``fakeram7_256x34`` log macros. No cell is placed in the 2.16 um ring,
+which holds the pins and the ends of the supply straps. The long edges
+face west and east.
 
 Pins
 ----
 
-* West edge: the four station links, station 0 at the north end. Each
-  station's pins face its own logic band.
-* North edge: ``port_contain`` and ``port_block``, port 0 at the west end.
-* East edge: ``clk`` and ``rst_n`` at mid-height, then ``cpl_*``.
-* South edge: the register ring and scan.
+Signal pins sit on the die edge, on M4 on the west and east edges and on
+M5 on the north and south edges. Each pin shape is 0.084 um deep and
+0.024 um wide. Buses run in index order unless the table says otherwise.
 
-Clocks and resets
------------------
+.. list-table::
+   :header-rows: 1
 
-``clk`` runs at 900 MHz and ``ring_clk`` at 100 MHz, asynchronous to each
-other. Port budgets count from the mean clock arrival at the block's port
-registers, as the timing model gives it. The core clock's insertion delay is
-at most 350 ps, so the crossbar and port neighbours can balance with it.
+   * - edge
+     - pins, in order
+     - span (um) (006)
+   * - west
+     - station 0 at the north end, then 1, 2 and 3. Within a station, from
+       north to south: ``req_valid``, ``req_desc`` (bit 0 first),
+       ``rel_valid``, ``rel_desc``, ``req_ready``, ``rel_ready``,
+       ``grant_*``, ``purge_*``
+     - y: st0 144.7 to 157.3, st1 97.2 to 109.8, st2 84.5 to 97.1,
+       st3 37.0 to 49.6
+   * - north
+     - ``port_contain[p]`` and ``port_block[p]`` side by side, port 0 at
+       the west end
+     - x: 45.1 to 48.1
+   * - east
+     - ``rst_n``, ``clk`` at mid-height, then ``cpl_desc``, ``cpl_ready``
+       and ``cpl_valid`` to the north
+     - y: 96.2 to 108.4
+   * - south
+     - ``scan_in[k]`` and ``scan_out[k]`` of chain k (0 to 6) under the
+       k-th seventh of the core; ``scan_en``, ``ring_clk``,
+       ``ring_rst_n``, ``ring_in_*``, ``ring_out_*`` and ``scan_mode`` in
+       the middle; ``scan_in[7]`` at 32.7 and ``scan_out[7]`` at 83.8
+     - x: chains at 14.0, 31.9, 49.8, 68.1, 83.6, 98.5 and 116.3; ring
+       39.2 to 48.7
 
-Both resets are asynchronous at the pins and synchronized inside. Their
-least lengths are in the interface. The switch abandons its side of all
-transfers on the unit's links whenever it asserts ``rst_n``.
+Each station's pins lie within its own quarter of the west edge, facing the
+station's logic band. The pin places are set in ``flow/floorplan.tcl`` and
+are read here from the routed DEF.
 
 Power
 -----
 
-The block's supply pins are the M7 strap ends on the north and south edges
-and the M6 strap ends on the west and east edges. The switch grid, which
-shares M6 and M7 with the block, joins them there. The block's own static
-drop is budgeted at 3% of the supply per rail. Since the drops of the
-levels add, the switch must leave room for it in its own budget. The SRAM
-power used for the IR analysis (1.5 mW per 128x64, 1.0 mW per 256x34) is
-an estimate, because the macros' power is not characterized.
+The block has one supply pair, ``VDD`` and ``VSS``, with no power switch.
+Its grid ends in supply pins on its edges only, so the switch grid must
+join it there:
 
-Test
+* north and south edges: the ends of the M7 straps, 29 a net on each edge,
+  0.544 um wide and 1 um deep;
+* west and east edges: the ends of the M6 straps, 43 a net on each edge,
+  0.544 um wide and 1 um deep.
+
+The straps stand 3.84 um apart (pair to pair) in the middle band of each
+layer and 5.312 um apart towards the edges that the other layer feeds. The
+strap ends and their coordinates are listed under ``[power]`` in
+``signoff/dpc.toml``, and ``make power-sources`` prints them from the grid.
+The drop figures below assume that every strap end is joined.
+
+The static drop of the block is 3.69% on
+VDD (25.8 mV) and 3.61% on VSS (25.2 mV) against a limit of 3% (006). Both
+peak over ``g_bank[2]`` in the middle of the die. These are estimates:
+
+* the workload test gave 93.9 mW for the block (006);
+* the SRAM macros have no characterized power, so each ``fakeregfile_128x64``
+  is taken at 1.5 mW and each ``fakeram7_256x34`` at 1.0 mW;
+* the grid is fed at the strap ends listed under ``[power]``, as ideal
+  sources.
+
+The drop of the switch grid up to the pins adds to these figures, so the
+switch must leave room for the block's share in its own budget. The drop is
+an open item of the block.
+
+Clocks
+------
+
+``clk`` runs at 900 MHz (1.111 ns) and ``ring_clk`` at 100 MHz, asynchronous
+to each other. Insertion delay and skew of ``clk`` at the flops, on
+sign-off's parasitics (006):
+
+====== ========================== ===========
+corner insertion delay (ps)       skew (ps)
+====== ========================== ===========
+SS     268.6 to 312.8             44.1
+FF     172.7 to 202.9             30.2
+====== ========================== ===========
+
+The switch balances its neighbouring registers against these figures. The
+timing models give the same tree as ``min_clock_tree_path`` and
+``max_clock_tree_path`` of ``clk`` (SS 257.3 and 310.6 ps, FF 167.4 and
+200.1 ps, at zero clock slew).
+
+Port budgets
+------------
+
+Every budget counts from the mean clock arrival at the block's registers.
+The generated SDC of each mode names the register nearest that mean at all
+three corners as ``-reference_pin``. Every input has a least delay of 0,
+every output a least external delay of 0. Inputs are driven by
+``BUFx4_ASAP7_75t_L`` and outputs carry 5 fF. The clock uncertainty is
+30 ps for setup and 8 ps for hold, and the derates are 5% on cells and
+nets, 10% on the SRAM macros.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - func, max (ps)
+     - shift, max (ps)
+   * - ``st*_req_valid``, ``st*_req_desc``, ``st*_rel_valid``,
+       ``st*_rel_desc``
+     - clk
+     - input 500
+     - 10,000 from the pin, no hold
+   * - ``st*_req_ready``, ``st*_rel_ready``, ``st*_grant_*``,
+       ``st*_purge_*``
+     - clk
+     - output 550
+     - 10,000 to the pin, no hold
+   * - ``port_contain``
+     - clk
+     - input 610
+     - 10,000 from the pin, no hold
+   * - ``port_block``
+     - clk
+     - output 550
+     - 10,000 to the pin, no hold
+   * - ``cpl_ready``
+     - clk
+     - input 500
+     - 10,000 from the pin, no hold
+   * - ``cpl_valid``, ``cpl_desc``
+     - clk
+     - output 550
+     - 10,000 to the pin, no hold
+   * - ``ring_in_*``
+     - ring_clk
+     - input 4,000
+     - 10,000 from the pin, no hold
+   * - ``ring_out_*``
+     - ring_clk
+     - output 4,000
+     - 10,000 to the pin, no hold
+   * - ``scan_in[0:6]``, ``scan_out[0:6]``
+     - clk
+     - 1,111 from or to the pin, no hold
+     - input and output 4,000
+   * - ``scan_in[7]``, ``scan_out[7]``
+     - ring_clk
+     - 1,111 from or to the pin, no hold
+     - input and output 4,000
+   * - ``rst_n``
+     - clk
+     - 1,111 from the pin, no hold
+     - 10,000 from the pin, no hold
+   * - ``ring_rst_n``
+     - ring_clk
+     - 10,000 from the pin, no hold
+     - 10,000 from the pin, no hold
+
+In shift mode both clocks run at 100 MHz, ``scan_en`` and ``scan_mode``
+are held at 1, and the functional ports carry nothing that is launched or
+captured. In func mode both are held at 0. The crossings between the two
+clocks are bounded to one ``clk`` period in both modes.
+
+Resets
+------
+
+Both resets are asynchronous at the pin and active low. Each is
+synchronized to the rising edge of its own clock for assertion and for
+release, by two flops, so the clock must run while the reset is low:
+
+* the synchronized reset asserts at the second rising edge after the pin
+  falls and releases at the second rising edge after it rises;
+* the least low time is 4 cycles of ``clk`` for ``rst_n`` and 4 cycles of
+  ``ring_clk`` for ``ring_rst_n``. A shorter pulse may or may not reset
+  the domain;
+* either reset may be asserted at any time, alone or with the other, and
+  no order between them is needed. After either reset ends, the access in
+  the first cycle is served;
+* while the core is in reset, the ready and valid outputs are low and
+  ``port_block`` is all ones. The switch abandons its own side of the
+  station and completion transfers when it asserts ``rst_n``.
+
+In scan mode (``scan_mode`` high) the synchronizers are bypassed and the
+tester drives the resets directly.
+
+Scan
 ----
 
-Full scan with mux-D scan flops. Chains 0 to 6 are on ``clk`` and chain 7 on
-``ring_clk``; in shift mode both clocks run at 100 MHz. ``scan_mode`` high
-bypasses the reset synchronizers so the tester controls the resets.
-``scan_en`` is the clock gates' test enable.
+The block has eight mux-D scan chains, stitched by location after
+placement. ``scan_en`` selects shift and is also the test enable of the
+clock gates.
+
+====== ============ =============== ===================================
+chain  clock        flops           pins
+====== ============ =============== ===================================
+0 to 6 ``clk``      1,464 to 1,465  ``scan_in[k]``, ``scan_out[k]``
+7      ``ring_clk`` 113             ``scan_in[7]``, ``scan_out[7]``
+====== ============ =============== ===================================
+
+The chain lengths are those of the run 006 layout (``5_place.log``).
+
+Routing over the block
+----------------------
+
+The block uses every layer from M1 to M7, and M7 is its top supply layer.
+The abstract therefore blocks M1 to M7 over the whole die, and the stack has
+no layer above M7, so no wire of the switch can cross the block. Signals and
+supply reach it only at its edges, and the switch routes around it. The
+switch grid on M6 and M7 meets the block's strap ends at the die edge.
+
+Vt mix
+------
+
+The routed block has 87,896 standard cells: 86,194 LVT, 1,678 SLVT (1.9%)
+and 24 RVT, against a limit of 32% SLVT (006, ``scripts/check_vt.py`` on
+``final.def``). The RVT cells are the clock gates that the RTL instantiates.
+
+Views
+-----
+
+``make views`` builds the hand-off views from the routed database into
+``build/views/`` and checks them. Any failing step stops it.
+
+======================================= =================================================================
+view                                    contents
+======================================= =================================================================
+``dpc.gds``                             layout, M1 to M7 only, checked to hold no shape above M7
+``dpc.lef``                             abstract: signal pins, ``VDD`` and ``VSS`` pins at the strap
+                                        ends, obstructions on M1 to M7 over the whole die
+``dpc_SS.lib``, ``dpc_TT.lib``,         timing models, each written in a session with its corner's
+``dpc_FF.lib``                          libraries only
+``dpc.v``                               routed netlist, with tap and filler cells
+``dpc_SS.spef``, ``dpc_TT.spef``,       parasitics of the routed block (one set of wire rules serves
+``dpc_FF.spef``                         all three corners in this kit)
+``dpc_func.sdc``, ``dpc_shift.sdc``     constraints of each mode; each reads on its own against
+                                        ``dpc.v`` without a warning
+``asap7_7m.lef``                        the seven-layer technology LEF
+``model_compare.rpt``                   the models against the routed design's own timing
+======================================= =================================================================
+
+The models are written without the inputs' driving cell, which would
+otherwise count into every arc. They take the flow's own mode of the
+constraints, which times the shift paths at the functional clock beside the
+functional ones, so that the scan ports have arcs too. The SRAM macros have
+only typical timing, so each model says in its ``comment`` that its figures
+are estimates.
+
+The models leave out the clock uncertainty and give clock-to-output
+without the 5% derate, so the switch applies both, as for any cell. Timed
+on the views' own parasitics, the design differs from each model by exactly
+the uncertainty on every input group (30.0 ps setup, 8.0 ps hold) and by
+the derate on the outputs (``port_block`` at SS: 723.0 ps late in the
+design, 688.2 ps in the model). Against sign-off's parasitics, which
+``model_compare.rpt`` uses, the differences are (006):
+
+====== ======================== ========================== ===========================
+corner setup, model - design    hold, model - design       clock to output, late / early
+====== ======================== ========================== ===========================
+SS     -14.8 to -31.2 ps        -5.6 to -9.6 ps            -4.7 to -22.3 / +9.7 to +37.9 ps
+TT     -22.2 to -30.5 ps        -6.9 to -9.3 ps            -3.3 to -17.3 / +7.0 to +28.8 ps
+FF     -24.4 to -30.1 ps        -6.3 to -8.7 ps            -3.8 to -14.1 / +5.3 to +21.6 ps
+====== ======================== ========================== ===========================
+
+The rest of the spread comes from the extraction: the views' parasitics
+hold about 15% more capacitance than sign-off's on the same nets.
+
+The seven-layer technology LEF is derived from the installed ASAP7 kit at
+build time (``tech/make_tech_lef.py``). It removes M8, M9 and every routing
+and cut layer declared after M7, with their vias and via rules, and the
+tracks are made for M1 to M7 only. The kit declares ``Pad`` as a routing
+layer after M9, reached only by V9 from M9. Once V9 and M9 are gone no via
+reaches it, and left in it would stand as an unconnected top routing layer
+above M7, so the script drops it too.

@@ -6,18 +6,45 @@ foreach lib [concat $::env(VIEW_LIBS) $::env(MACRO_LIBS)] {
 set_thread_count $::env(THREADS)
 
 read_db $::env(RESULTS)/final.odb
+
+# PARASITICS
+
+# The timer sees an extraction only once its SPEF is read back.
+set spef $::env(VIEWS)/dpc_$corner.spef
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules -allow_connection_faults
+write_spef $spef
+read_spef $spef
+
+# CONSTRAINTS
+
+# The budgets take their reference register from the routed tree, so the constraints follow the parasitics.
 set ::clock_tree_built 1
 read_sdc $::env(VIEW_SDC)
 set_propagated_clock [all_clocks]
 
-# PARASITICS
+# TIMING MODEL
 
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules -allow_connection_faults
-write_spef $::env(VIEWS)/dpc_$corner.spef
+set lib $::env(VIEWS)/dpc_$corner.lib
+write_timing_model -library_name dpc_$corner -cell_name dpc $lib
 
-# TIMING MODEL AND ABSTRACT
+# The macros' figures are typical at every corner, which the model must say where a reader will see it.
+set note "Estimate: the SRAM macros fakeram7_256x34 and fakeregfile_128x64 have typical timing views only,\
+so their arcs in this $corner model are typical figures under the 10% macro derate of the constraints.\
+Written from the routed database in mode $::env(DPC_MODE) of the constraints, without driving cells."
+set file [open $lib]
+set text [read $file]
+close $file
+if {![regsub {\n  comment : "[^"]*";} $text "\n  comment : \"$note\";" text]} {
+    if {![regsub {(library \(dpc_[A-Z]+\) \{\n)} $text "\\1  comment : \"$note\";\n" text]} {
+        error "$lib has no library group to take the comment"
+    }
+}
+set file [open $lib w]
+puts -nonewline $file $text
+close $file
 
-write_timing_model -library_name dpc_$corner -cell_name dpc $::env(VIEWS)/dpc_$corner.lib
+# ABSTRACT
+
 if {$corner eq "SS"} {
     write_abstract_lef -bloat_occupied_layers $::env(VIEWS)/dpc.lef
 }
