@@ -1,21 +1,91 @@
-# Equivalence of the last placed netlist with the RTL, with scan held off. Included by the Makefile.
-# eqcheck refuses paths through a link and inputs in its working folder, so it runs in the real folder of the
-# build with its inputs one folder below.
+.PHONY: equivalence equivalence-selftest
 
-EQ_WORK = $(realpath $(RESULTS))/eqcheck
-EQ_IN = $(EQ_WORK)/in
+# eqcheck refuses a path through a link and inputs in its working folder, so each job runs in the real folder of
+# the build with its inputs one folder below.
+EQ_RESULTS = $(or $(realpath $(RESULTS)),$(error $(RESULTS) does not exist))
+EQ_WORK = $(EQ_RESULTS)/eqcheck
 EQ_LIBS = $(LIB_SS) $(MACRO_LIBS)
 comma := ,
 empty :=
 space := $(empty) $(empty)
 
+# JOB KEYS
+
+# An x of the RTL must be matched by the netlist at every value, so a read past the end of a vector (SV-276)
+# leaves this job with no answer.
+EQ_RTL_GOLDEN = ['in/golden.v', 'in/golden.v.boxes']
+EQ_RTL_CANDIDATE = ['in/net.v', 'in/golden.v.boxes']
+EQ_RTL_KEYS = 'mode: replace' 'golden_x: free' 'coarse_cells: true' "hints: ['in/stages']" 'budget_wall_s: 420'
+
+# Layout keeps every register and its name, so the placed netlist is held to the synthesized one flop by flop.
+EQ_LAYOUT_GOLDEN = 'in/golden.v'
+EQ_LAYOUT_CANDIDATE = 'in/net.v'
+EQ_LAYOUT_KEYS = 'mode: strict' 'budget_wall_s: 180'
+
+# JOB FOLDERS
+
+# RTL against a synthesized netlist (folder, netlist)
+define eq_rtl_job
+	rm -rf $(1) && mkdir -p $(1)/in
+	gatesyn ref --top dpc $(addprefix --lib ,$(EQ_LIBS)) $(addprefix -I ,$(RTL_INCLUDES)) --remove-port scan_out \
+	    --findings $(1)/in/findings.txt -o $(1)/in/golden.v $(RTL_FILES) > $(1)/ref.log 2>&1 \
+	    || { tail -5 $(1)/ref.log; exit 1; }
+	cp -r $(RESULTS)/synth/stages $(1)/in/stages
+	python3 tools/drop_port.py scan_out $(2) $(1)/in/net.v
+	$(call eq_job_file,$(1),$(EQ_RTL_GOLDEN),$(EQ_RTL_CANDIDATE),$(EQ_RTL_KEYS))
+endef
+
+# Synthesized against placed netlist (folder, synthesized, placed)
+define eq_layout_job
+	rm -rf $(1) && mkdir -p $(1)/in
+	python3 tools/drop_port.py scan_out $(2) $(1)/in/golden.v
+	python3 tools/drop_port.py scan_out $(3) $(1)/in/net.v
+	$(call eq_job_file,$(1),$(EQ_LAYOUT_GOLDEN),$(EQ_LAYOUT_CANDIDATE),$(EQ_LAYOUT_KEYS))
+endef
+
+define eq_job_file
+	@{ sed -e "s|@LIBS@|$(subst $(space),$(comma) ,$(foreach lib,$(EQ_LIBS),'$(lib)'))|" -e 's|@THREADS@|$(THREADS)|' \
+	    -e "s|@GOLDEN@|$(2)|" -e "s|@CANDIDATE@|$(3)|" tools/eqcheck.yml.in; printf '%s\n' $(4); } > $(1)/job.yml
+endef
+
+# Run, verdict and exit code (folder)
+define eq_run
+	@start=$$(date +%s); status=0; cd $(1) && $(EQUIVALENCE) job.yml > run.log 2>&1 || status=$$?; \
+	    echo $$status > $(1)/status; \
+	    echo "$(notdir $(1)): exit $$status in $$(( $$(date +%s) - start )) s"; \
+	    grep -h -o 'Verdict: .*' $(1)/eqcheck.log || tail -3 $(1)/run.log; \
+	    test $$status = 0 || grep -h -o -m 3 'diagnosis: .*' $(1)/eqcheck.log || true
+endef
+
+# CHAIN
+
 equivalence: $(RESULTS)/6_repair.odb
 	rm -rf $(EQ_WORK)
-	mkdir -p $(EQ_IN)
-	gatesyn ref --top dpc $(addprefix --lib ,$(EQ_LIBS)) $(addprefix -I ,$(RTL_INCLUDES)) --remove-port scan_out \
-	    --findings $(EQ_IN)/findings.txt -o $(EQ_IN)/ref.v $(RTL_FILES) > $(EQ_WORK)/ref.log 2>&1
-	cp -r $(RESULTS)/synth/stages $(EQ_IN)/stages
-	python3 tools/drop_port.py scan_out $(RESULTS)/6_repair.v $(EQ_IN)/net.v
-	sed -e "s|@LIBS@|$(subst $(space),$(comma) ,$(foreach lib,$(EQ_LIBS),'$(lib)'))|" -e 's|@THREADS@|$(THREADS)|' \
-	    tools/eqcheck.yml.in > $(EQ_WORK)/job.yml
-	cd $(EQ_WORK) && $(EQUIVALENCE) job.yml
+	$(call eq_rtl_job,$(EQ_WORK)/rtl,$(NETLIST))
+	$(call eq_run,$(EQ_WORK)/rtl)
+	$(call eq_layout_job,$(EQ_WORK)/layout,$(NETLIST),$(RESULTS)/6_repair.v)
+	$(call eq_run,$(EQ_WORK)/layout)
+	@test "$$(cat $(EQ_WORK)/rtl/status)" = 0 && test "$$(cat $(EQ_WORK)/layout/status)" = 0
+	@echo "equivalence proved: RTL = synthesized netlist = placed netlist"
+
+# SELF-TEST
+
+# Each link must find a difference (exit 1) in a bad copy. A gate changed deep in the logic can leave the RTL link
+# with no answer (exit 2), which would show nothing here, so its copy has an output inverted behind its driver.
+EQ_TEST = $(EQ_RESULTS)/eqcheck_selftest
+
+equivalence-selftest: $(RESULTS)/6_repair.odb
+	rm -rf $(EQ_TEST) && mkdir -p $(EQ_TEST)
+	sed -e 's/\.Y(st0_rel_ready)/.Y(eq_fault)/' -e 's/^\( *\)output st0_rel_ready;/&\n\1wire eq_fault;/' \
+	    -e '/^module dpc\b/,/^endmodule/s/^endmodule/  INVx1_ASAP7_75t_L eq_fault_inverter (.A(eq_fault), .Y(st0_rel_ready));\nendmodule/' \
+	    $(NETLIST) > $(EQ_TEST)/synth_inverted_output.v
+	sed '0,/ NAND2x1_ASAP7_75t_L /s// AND2x2_ASAP7_75t_L /' $(RESULTS)/6_repair.v > $(EQ_TEST)/placed_changed_gate.v
+	@test $$(diff $(NETLIST) $(EQ_TEST)/synth_inverted_output.v | grep -c '^>') = 3 || { echo "output not inverted"; exit 1; }
+	@test $$(diff $(RESULTS)/6_repair.v $(EQ_TEST)/placed_changed_gate.v | grep -c '^>') = 1 || { echo "gate not changed"; exit 1; }
+	$(call eq_rtl_job,$(EQ_TEST)/rtl,$(EQ_TEST)/synth_inverted_output.v)
+	$(call eq_run,$(EQ_TEST)/rtl)
+	$(call eq_layout_job,$(EQ_TEST)/layout,$(NETLIST),$(EQ_TEST)/placed_changed_gate.v)
+	$(call eq_run,$(EQ_TEST)/layout)
+	@test "$$(cat $(EQ_TEST)/rtl/status)" = 1 || { echo "the RTL link did not refuse the inverted output"; exit 1; }
+	@test "$$(cat $(EQ_TEST)/layout/status)" = 1 || { echo "the layout link did not refuse the changed gate"; exit 1; }
+	@echo "equivalence self-test passed: both bad netlists were refused"
