@@ -397,13 +397,14 @@ module dpc
   // ORDERING LOGS
   for (genvar k = 0; k < 4; k++) begin : g_log
     dpc_log_ram u_log (
-      .clk   (clk),
-      .rst   (rst),
-      .req   (log_req[k]),
-      .we    (log_we[k]),
-      .addr  (log_addr[k]),
-      .wdata (log_wdata[k]),
-      .rdata (log_rdata[k])
+      .clk     (clk),
+      .rst     (rst),
+      .scan_en (scan_en),
+      .req     (log_req[k]),
+      .we      (log_we[k]),
+      .addr    (log_addr[k]),
+      .wdata   (log_wdata[k]),
+      .rdata   (log_rdata[k])
     );
   end
 
@@ -412,6 +413,7 @@ module dpc
     dpc_sb_bank u_bank (
       .clk          (clk),
       .rst          (rst),
+      .scan_en      (scan_en),
       .wen          (bank_wen[b]),
       .waddr        (bank_waddr[b]),
       .wdata        (bank_wdata[b]),

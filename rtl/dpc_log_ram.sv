@@ -2,6 +2,7 @@
 module dpc_log_ram (
   input  logic        clk,
   input  logic        rst,
+  input  logic        scan_en,
   input  logic        req,
   input  logic        we,
   input  logic [7:0]  addr,
@@ -32,8 +33,21 @@ module dpc_log_ram (
     macro_wdata <= wdata;
   end
 
+  // MACRO CLOCK
+
+  // The macro is clocked only in a cycle that uses it, because its clock pin draws most of its power. The enable
+  // is the macro input register, settled a half cycle ahead of the edge.
+  logic macro_clock;
+
+  dpc_clock_gate u_gate (
+    .clk     (clk),
+    .enable  (macro_ce),
+    .scan_en (scan_en),
+    .gclk    (macro_clock)
+  );
+
   fakeram7_256x34 u_macro (
-    .clk    (clk),
+    .clk    (macro_clock),
     .ce_in  (macro_ce),
     .we_in  (macro_we),
     .addr_in(macro_addr),

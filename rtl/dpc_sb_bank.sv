@@ -2,6 +2,7 @@
 module dpc_sb_bank (
   input  logic        clk,
   input  logic        rst,
+  input  logic        scan_en,
   input  logic        wen,
   input  logic [6:0]  waddr,
   input  logic [63:0] wdata,
@@ -38,12 +39,33 @@ module dpc_sb_bank (
     macro_raddr <= raddr;
   end
 
+  // MACRO CLOCKS
+
+  // Each port of the macro is clocked only in a cycle that uses it, because its clock pins draw most of the
+  // block's power. The enables are the macro input registers, settled a half cycle ahead of the edge.
+  logic read_clock;
+  logic write_clock;
+
+  dpc_clock_gate u_read_gate (
+    .clk     (clk),
+    .enable  (macro_ren),
+    .scan_en (scan_en),
+    .gclk    (read_clock)
+  );
+
+  dpc_clock_gate u_write_gate (
+    .clk     (clk),
+    .enable  (macro_wen),
+    .scan_en (scan_en),
+    .gclk    (write_clock)
+  );
+
   fakeregfile_128x64 u_macro (
-    .rclk     (clk),
+    .rclk     (read_clock),
     .ren_in   (macro_ren),
     .raddr_in (macro_raddr),
     .rdata_out(macro_rdata),
-    .wclk     (clk),
+    .wclk     (write_clock),
     .wen_in   (macro_wen),
     .waddr_in (macro_waddr),
     .wdata_in (macro_wdata),

@@ -132,6 +132,7 @@ module dpc_ur_engine
   logic [8:0] mask_first;
   /* verilator lint_on UNUSEDSIGNAL */
   logic [E-1:0] freed_hot;
+  logic [63:0] freed_any;   // freed_hot over every candidate index, 0 above E
   logic issue;
   logic [2:0] stage_valid;
   logic [2:0] stage_cancel;
@@ -166,6 +167,9 @@ module dpc_ur_engine
     end
   end
 
+  // An empty mask gives index 63, which is past the last entry when E is under 64.
+  assign freed_any = 64'(freed_hot);
+
   assign in_flight = 3'(stage_valid[0]) + 3'(stage_valid[1]) + 3'(stage_valid[2]);
   assign read_req = (state == WALK_READ) & candidate_ok & (free_slots > 4'(in_flight));
   assign read_bank = current[3:1];
@@ -195,13 +199,13 @@ module dpc_ur_engine
         WALK_READ: begin
           if (issue || !candidate_ok) begin
             candidate <= mask_first[5:0];
-            candidate_ok <= mask_first[8] & ~freed_hot[mask_first[5:0]];
+            candidate_ok <= mask_first[8] & ~freed_any[mask_first[5:0]];
             mask <= mask & ~freed_hot & ~(E'(1) << mask_first[5:0]);
             if (!mask_first[8]) begin
               state <= WALK_FINISH;
             end
           end else begin
-            candidate_ok <= ~freed_hot[candidate];
+            candidate_ok <= ~freed_any[candidate];
             mask <= mask & ~freed_hot;
           end
         end
@@ -234,7 +238,7 @@ module dpc_ur_engine
     end else begin
       stage_valid <= {stage_valid[1:0], issue};
       stage_entry <= {stage_entry[1:0], candidate};
-      stage_cancel <= {stage_cancel[1:0] | stage_freed[1:0], freed_hot[candidate]};
+      stage_cancel <= {stage_cancel[1:0] | stage_freed[1:0], freed_any[candidate]};
     end
   end
 
