@@ -14,10 +14,12 @@ proc violation_count {report} {
     return $count
 }
 
+# Signal wires start at M2, so M1 carries only the ways into pins. A wire on M1 that crosses the horizontal stub of
+# a pin overruns the V0 under it on all four sides, which the kit's rule V0.M1.AUX.3 forbids.
 set report $::env(RESULTS)/9_route_drc.rpt
-detailed_route -bottom_routing_layer M1 -top_routing_layer M7 -output_drc $report
+detailed_route -bottom_routing_layer M2 -top_routing_layer M7 -output_drc $report
 for {set call 1} {$call < 3 && [violation_count $report] > 0} {incr call} {
-    detailed_route -bottom_routing_layer M1 -top_routing_layer M7 -output_drc $report
+    detailed_route -bottom_routing_layer M2 -top_routing_layer M7 -output_drc $report
 }
 puts "ROUTE violations left: [violation_count $report]"
 puts "ANTENNA violations after routing: [check_antennas]"

@@ -100,9 +100,11 @@ proc violation_count {report} {
     close $file
     return $count
 }
-detailed_route -bottom_routing_layer M1 -top_routing_layer M7 -output_drc $report
+
+# Wires start at M2 as in the main route (V0.M1.AUX.3).
+detailed_route -bottom_routing_layer M2 -top_routing_layer M7 -output_drc $report
 for {set call 1} {$call < 3 && [violation_count $report] > 0} {incr call} {
-    detailed_route -bottom_routing_layer M1 -top_routing_layer M7 -output_drc $report
+    detailed_route -bottom_routing_layer M2 -top_routing_layer M7 -output_drc $report
 }
 puts "ROUTE violations left: [violation_count $report]"
 puts "ANTENNA violations after routing: [check_antennas]"
