@@ -11,23 +11,38 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # The block is fed only at its edges, so the drop peaks in the middle of the die. Every M6 and M7 strap is 0.544 um
 # wide, the widest that the layers allow, with VDD and VSS of a pair 0.64 um apart centre to centre. The pairs stand
-# every 3.84 um (60 tracks) in a middle band and every 5.312 um (83 tracks) towards the edges that the other layer
-# feeds, so that each layer keeps under the 30% of its tracks that the specification allows (29.7% on both).
+# closer in a middle band over the scoreboard banks (M6 every 3.52 um, M7 every 3.2 um) and every 6.4 um towards the
+# edges that the other layer feeds (7.04 um east of the banks on M7), so that each layer keeps under the 30% of its
+# tracks that the specification allows (29.7% and 29.9%).
 # M5 has no such limit and takes wide straps at twice the former density.
 define_pdn_grid -name core -voltage_domains CORE
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.504 -spacing 0.072 -pitch 2.688 -offset 0.912
 
+# An M3 strap lies under each M5 strap, centre on centre, and takes the rails up in place of the stacked M2 to M5
+# vias, which the M4 straps would cut off. It is kept narrow, 10.4% of the M3 tracks: at 0.306 um the cells beneath
+# lost their M3 access and detailed routing stalled at about 140 M2 violations, for 0.07% less drop.
+add_pdn_stripe -grid core -layer M3 -width 0.09 -spacing 0.486 -pitch 2.688 -offset 0.912
+
+# M4 carries the west to east current beside M6, which the drop depends on most. Pairs of 0.408 um straps stand
+# every 2.304 um (48 tracks) over the middle band and every 5.76 um (120 tracks) towards the north and south edges,
+# 29.6% of the M4 tracks. Offsets and pitches are whole tracks.
+add_pdn_stripe -grid core -layer M4 -width 0.408 -spacing 0.072 -pitch 5.76 -offset 0.972 -number_of_straps 8
+add_pdn_stripe -grid core -layer M4 -width 0.408 -spacing 0.072 -pitch 2.304 -offset 48.588 -number_of_straps 41
+add_pdn_stripe -grid core -layer M4 -width 0.408 -spacing 0.072 -pitch 5.76 -offset 146.412 -number_of_straps 8
+
 # Bands keep the strap centres on the same track phase: every offset and pitch is a whole number of tracks.
-add_pdn_stripe -grid core -layer M6 -width 0.544 -spacing 0.096 -pitch 5.312 -offset 0.912 -number_of_straps 9 -extend_to_boundary
-add_pdn_stripe -grid core -layer M6 -width 0.544 -spacing 0.096 -pitch 3.84 -offset 48.016 -number_of_straps 25 -extend_to_boundary
-add_pdn_stripe -grid core -layer M6 -width 0.544 -spacing 0.096 -pitch 5.312 -offset 144.784 -number_of_straps 9 -extend_to_boundary
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.096 -pitch 5.312 -offset 1.04 -number_of_straps 6 -extend_to_boundary
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.096 -pitch 3.84 -offset 32.208 -number_of_straps 19 -extend_to_boundary
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.096 -pitch 5.312 -offset 105.936 -number_of_straps 4 -extend_to_boundary
+add_pdn_stripe -grid core -layer M6 -width 0.544 -spacing 0.096 -pitch 6.4 -offset 0.912 -number_of_straps 7 -extend_to_boundary
+add_pdn_stripe -grid core -layer M6 -width 0.544 -spacing 0.096 -pitch 3.52 -offset 45.008 -number_of_straps 29 -extend_to_boundary
+add_pdn_stripe -grid core -layer M6 -width 0.544 -spacing 0.096 -pitch 6.4 -offset 147.024 -number_of_straps 7 -extend_to_boundary
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.096 -pitch 6.4 -offset 1.04 -number_of_straps 5 -extend_to_boundary
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.096 -pitch 3.2 -offset 32.016 -number_of_straps 20 -extend_to_boundary
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.096 -pitch 7.04 -offset 98.512 -number_of_straps 4 -extend_to_boundary
 add_pdn_connect -grid core -layers {M1 M2}
-add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M2 M3}
+add_pdn_connect -grid core -layers {M3 M4}
+add_pdn_connect -grid core -layers {M4 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 # The generated M6 to M7 cuts stand closer than the V6 spacing rule allows; 0.078 um keeps 0.046 um between cuts.
 add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.078 0.078}

@@ -1,4 +1,4 @@
-"""Share of the M6 and M7 routing tracks that the supply straps take.
+"""Share of the routing tracks that the supply straps take on each strap layer.
 
 Run under openroad -python: check_straps.py GRID.def LEF..
 A track counts as taken where a signal wire of minimum width on it would break the spacing to a strap.
@@ -7,8 +7,9 @@ import sys
 
 import odb
 
-LIMIT = 0.30
-LAYERS = ("M6", "M7")
+# M6 and M7 are held to the specification; M3 and M4 carry the straps under the M5 straps and the horizontal
+# straps that the edge feed needs, and keep the same share so that signal routing still closes there.
+LIMITS = {"M3": 0.30, "M4": 0.30, "M6": 0.30, "M7": 0.30}
 
 
 def main():
@@ -24,7 +25,7 @@ def main():
     unit = block.getDefUnits()
 
     faults = []
-    for name in LAYERS:
+    for name, limit in LIMITS.items():
         layer = db.getTech().findLayer(name)
         vertical = layer.getDirection() == "VERTICAL"
         grid = block.findTrackGrid(layer)
@@ -57,8 +58,8 @@ def main():
         share = taken / len(tracks)
         widths = sorted({(high - low) / unit for low, high, _ in straps})
         print(f"{name}: {len(straps)} strap shapes of width {widths} um take {taken} of {len(tracks)} tracks, "
-              f"{100 * share:.1f}% (limit {100 * LIMIT:.0f}%)")
-        if share > LIMIT:
+              f"{100 * share:.1f}% (limit {100 * limit:.0f}%)")
+        if share > limit:
             faults.append(f"{name} straps take {100 * share:.1f}% of the tracks")
     for fault in faults:
         print(f"FAIL {fault}")

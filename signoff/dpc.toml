@@ -95,293 +95,293 @@ from_ns = "workload_start_ns"
 to_ns = "workload_end_ns"
 sources.VDD = [
     ["M6", 0.5, 3.712],
-    ["M6", 0.5, 9.024],
-    ["M6", 0.5, 14.336],
-    ["M6", 0.5, 19.648],
-    ["M6", 0.5, 24.96],
-    ["M6", 0.5, 30.272],
-    ["M6", 0.5, 35.584],
-    ["M6", 0.5, 40.896],
-    ["M6", 0.5, 46.208],
-    ["M6", 0.5, 50.816],
-    ["M6", 0.5, 54.656],
-    ["M6", 0.5, 58.496],
-    ["M6", 0.5, 62.336],
-    ["M6", 0.5, 66.176],
-    ["M6", 0.5, 70.016],
-    ["M6", 0.5, 73.856],
-    ["M6", 0.5, 77.696],
-    ["M6", 0.5, 81.536],
-    ["M6", 0.5, 85.376],
-    ["M6", 0.5, 89.216],
-    ["M6", 0.5, 93.056],
-    ["M6", 0.5, 96.896],
-    ["M6", 0.5, 100.736],
-    ["M6", 0.5, 104.576],
-    ["M6", 0.5, 108.416],
-    ["M6", 0.5, 112.256],
-    ["M6", 0.5, 116.096],
-    ["M6", 0.5, 119.936],
-    ["M6", 0.5, 123.776],
-    ["M6", 0.5, 127.616],
-    ["M6", 0.5, 131.456],
-    ["M6", 0.5, 135.296],
-    ["M6", 0.5, 139.136],
-    ["M6", 0.5, 142.976],
-    ["M6", 0.5, 147.584],
-    ["M6", 0.5, 152.896],
-    ["M6", 0.5, 158.208],
-    ["M6", 0.5, 163.52],
-    ["M6", 0.5, 168.832],
-    ["M6", 0.5, 174.144],
-    ["M6", 0.5, 179.456],
-    ["M6", 0.5, 184.768],
-    ["M6", 0.5, 190.08],
+    ["M6", 0.5, 10.112],
+    ["M6", 0.5, 16.512],
+    ["M6", 0.5, 22.912],
+    ["M6", 0.5, 29.312],
+    ["M6", 0.5, 35.712],
+    ["M6", 0.5, 42.112],
+    ["M6", 0.5, 47.808],
+    ["M6", 0.5, 51.328],
+    ["M6", 0.5, 54.848],
+    ["M6", 0.5, 58.368],
+    ["M6", 0.5, 61.888],
+    ["M6", 0.5, 65.408],
+    ["M6", 0.5, 68.928],
+    ["M6", 0.5, 72.448],
+    ["M6", 0.5, 75.968],
+    ["M6", 0.5, 79.488],
+    ["M6", 0.5, 83.008],
+    ["M6", 0.5, 86.528],
+    ["M6", 0.5, 90.048],
+    ["M6", 0.5, 93.568],
+    ["M6", 0.5, 97.088],
+    ["M6", 0.5, 100.608],
+    ["M6", 0.5, 104.128],
+    ["M6", 0.5, 107.648],
+    ["M6", 0.5, 111.168],
+    ["M6", 0.5, 114.688],
+    ["M6", 0.5, 118.208],
+    ["M6", 0.5, 121.728],
+    ["M6", 0.5, 125.248],
+    ["M6", 0.5, 128.768],
+    ["M6", 0.5, 132.288],
+    ["M6", 0.5, 135.808],
+    ["M6", 0.5, 139.328],
+    ["M6", 0.5, 142.848],
+    ["M6", 0.5, 146.368],
+    ["M6", 0.5, 149.824],
+    ["M6", 0.5, 156.224],
+    ["M6", 0.5, 162.624],
+    ["M6", 0.5, 169.024],
+    ["M6", 0.5, 175.424],
+    ["M6", 0.5, 181.824],
+    ["M6", 0.5, 188.224],
     ["M6", 129.964, 3.712],
-    ["M6", 129.964, 9.024],
-    ["M6", 129.964, 14.336],
-    ["M6", 129.964, 19.648],
-    ["M6", 129.964, 24.96],
-    ["M6", 129.964, 30.272],
-    ["M6", 129.964, 35.584],
-    ["M6", 129.964, 40.896],
-    ["M6", 129.964, 46.208],
-    ["M6", 129.964, 50.816],
-    ["M6", 129.964, 54.656],
-    ["M6", 129.964, 58.496],
-    ["M6", 129.964, 62.336],
-    ["M6", 129.964, 66.176],
-    ["M6", 129.964, 70.016],
-    ["M6", 129.964, 73.856],
-    ["M6", 129.964, 77.696],
-    ["M6", 129.964, 81.536],
-    ["M6", 129.964, 85.376],
-    ["M6", 129.964, 89.216],
-    ["M6", 129.964, 93.056],
-    ["M6", 129.964, 96.896],
-    ["M6", 129.964, 100.736],
-    ["M6", 129.964, 104.576],
-    ["M6", 129.964, 108.416],
-    ["M6", 129.964, 112.256],
-    ["M6", 129.964, 116.096],
-    ["M6", 129.964, 119.936],
-    ["M6", 129.964, 123.776],
-    ["M6", 129.964, 127.616],
-    ["M6", 129.964, 131.456],
-    ["M6", 129.964, 135.296],
-    ["M6", 129.964, 139.136],
-    ["M6", 129.964, 142.976],
-    ["M6", 129.964, 147.584],
-    ["M6", 129.964, 152.896],
-    ["M6", 129.964, 158.208],
-    ["M6", 129.964, 163.52],
-    ["M6", 129.964, 168.832],
-    ["M6", 129.964, 174.144],
-    ["M6", 129.964, 179.456],
-    ["M6", 129.964, 184.768],
-    ["M6", 129.964, 190.08],
+    ["M6", 129.964, 10.112],
+    ["M6", 129.964, 16.512],
+    ["M6", 129.964, 22.912],
+    ["M6", 129.964, 29.312],
+    ["M6", 129.964, 35.712],
+    ["M6", 129.964, 42.112],
+    ["M6", 129.964, 47.808],
+    ["M6", 129.964, 51.328],
+    ["M6", 129.964, 54.848],
+    ["M6", 129.964, 58.368],
+    ["M6", 129.964, 61.888],
+    ["M6", 129.964, 65.408],
+    ["M6", 129.964, 68.928],
+    ["M6", 129.964, 72.448],
+    ["M6", 129.964, 75.968],
+    ["M6", 129.964, 79.488],
+    ["M6", 129.964, 83.008],
+    ["M6", 129.964, 86.528],
+    ["M6", 129.964, 90.048],
+    ["M6", 129.964, 93.568],
+    ["M6", 129.964, 97.088],
+    ["M6", 129.964, 100.608],
+    ["M6", 129.964, 104.128],
+    ["M6", 129.964, 107.648],
+    ["M6", 129.964, 111.168],
+    ["M6", 129.964, 114.688],
+    ["M6", 129.964, 118.208],
+    ["M6", 129.964, 121.728],
+    ["M6", 129.964, 125.248],
+    ["M6", 129.964, 128.768],
+    ["M6", 129.964, 132.288],
+    ["M6", 129.964, 135.808],
+    ["M6", 129.964, 139.328],
+    ["M6", 129.964, 142.848],
+    ["M6", 129.964, 146.368],
+    ["M6", 129.964, 149.824],
+    ["M6", 129.964, 156.224],
+    ["M6", 129.964, 162.624],
+    ["M6", 129.964, 169.024],
+    ["M6", 129.964, 175.424],
+    ["M6", 129.964, 181.824],
+    ["M6", 129.964, 188.224],
     ["M7", 3.84, 0.5],
     ["M7", 3.84, 193.9],
-    ["M7", 9.152, 0.5],
-    ["M7", 9.152, 193.9],
-    ["M7", 14.464, 0.5],
-    ["M7", 14.464, 193.9],
-    ["M7", 19.776, 0.5],
-    ["M7", 19.776, 193.9],
-    ["M7", 25.088, 0.5],
-    ["M7", 25.088, 193.9],
-    ["M7", 30.4, 0.5],
-    ["M7", 30.4, 193.9],
-    ["M7", 35.008, 0.5],
-    ["M7", 35.008, 193.9],
-    ["M7", 38.848, 0.5],
-    ["M7", 38.848, 193.9],
-    ["M7", 42.688, 0.5],
-    ["M7", 42.688, 193.9],
-    ["M7", 46.528, 0.5],
-    ["M7", 46.528, 193.9],
-    ["M7", 50.368, 0.5],
-    ["M7", 50.368, 193.9],
-    ["M7", 54.208, 0.5],
-    ["M7", 54.208, 193.9],
-    ["M7", 58.048, 0.5],
-    ["M7", 58.048, 193.9],
-    ["M7", 61.888, 0.5],
-    ["M7", 61.888, 193.9],
-    ["M7", 65.728, 0.5],
-    ["M7", 65.728, 193.9],
-    ["M7", 69.568, 0.5],
-    ["M7", 69.568, 193.9],
-    ["M7", 73.408, 0.5],
-    ["M7", 73.408, 193.9],
-    ["M7", 77.248, 0.5],
-    ["M7", 77.248, 193.9],
-    ["M7", 81.088, 0.5],
-    ["M7", 81.088, 193.9],
-    ["M7", 84.928, 0.5],
-    ["M7", 84.928, 193.9],
-    ["M7", 88.768, 0.5],
-    ["M7", 88.768, 193.9],
-    ["M7", 92.608, 0.5],
-    ["M7", 92.608, 193.9],
-    ["M7", 96.448, 0.5],
-    ["M7", 96.448, 193.9],
-    ["M7", 100.288, 0.5],
-    ["M7", 100.288, 193.9],
-    ["M7", 104.128, 0.5],
-    ["M7", 104.128, 193.9],
-    ["M7", 108.736, 0.5],
-    ["M7", 108.736, 193.9],
-    ["M7", 114.048, 0.5],
-    ["M7", 114.048, 193.9],
-    ["M7", 119.36, 0.5],
-    ["M7", 119.36, 193.9],
-    ["M7", 124.672, 0.5],
-    ["M7", 124.672, 193.9],
+    ["M7", 10.24, 0.5],
+    ["M7", 10.24, 193.9],
+    ["M7", 16.64, 0.5],
+    ["M7", 16.64, 193.9],
+    ["M7", 23.04, 0.5],
+    ["M7", 23.04, 193.9],
+    ["M7", 29.44, 0.5],
+    ["M7", 29.44, 193.9],
+    ["M7", 34.816, 0.5],
+    ["M7", 34.816, 193.9],
+    ["M7", 38.016, 0.5],
+    ["M7", 38.016, 193.9],
+    ["M7", 41.216, 0.5],
+    ["M7", 41.216, 193.9],
+    ["M7", 44.416, 0.5],
+    ["M7", 44.416, 193.9],
+    ["M7", 47.616, 0.5],
+    ["M7", 47.616, 193.9],
+    ["M7", 50.816, 0.5],
+    ["M7", 50.816, 193.9],
+    ["M7", 54.016, 0.5],
+    ["M7", 54.016, 193.9],
+    ["M7", 57.216, 0.5],
+    ["M7", 57.216, 193.9],
+    ["M7", 60.416, 0.5],
+    ["M7", 60.416, 193.9],
+    ["M7", 63.616, 0.5],
+    ["M7", 63.616, 193.9],
+    ["M7", 66.816, 0.5],
+    ["M7", 66.816, 193.9],
+    ["M7", 70.016, 0.5],
+    ["M7", 70.016, 193.9],
+    ["M7", 73.216, 0.5],
+    ["M7", 73.216, 193.9],
+    ["M7", 76.416, 0.5],
+    ["M7", 76.416, 193.9],
+    ["M7", 79.616, 0.5],
+    ["M7", 79.616, 193.9],
+    ["M7", 82.816, 0.5],
+    ["M7", 82.816, 193.9],
+    ["M7", 86.016, 0.5],
+    ["M7", 86.016, 193.9],
+    ["M7", 89.216, 0.5],
+    ["M7", 89.216, 193.9],
+    ["M7", 92.416, 0.5],
+    ["M7", 92.416, 193.9],
+    ["M7", 95.616, 0.5],
+    ["M7", 95.616, 193.9],
+    ["M7", 101.312, 0.5],
+    ["M7", 101.312, 193.9],
+    ["M7", 108.352, 0.5],
+    ["M7", 108.352, 193.9],
+    ["M7", 115.392, 0.5],
+    ["M7", 115.392, 193.9],
+    ["M7", 122.432, 0.5],
+    ["M7", 122.432, 193.9],
 ]
 sources.VSS = [
     ["M6", 0.5, 3.072],
-    ["M6", 0.5, 8.384],
-    ["M6", 0.5, 13.696],
-    ["M6", 0.5, 19.008],
-    ["M6", 0.5, 24.32],
-    ["M6", 0.5, 29.632],
-    ["M6", 0.5, 34.944],
-    ["M6", 0.5, 40.256],
-    ["M6", 0.5, 45.568],
-    ["M6", 0.5, 50.176],
-    ["M6", 0.5, 54.016],
-    ["M6", 0.5, 57.856],
-    ["M6", 0.5, 61.696],
-    ["M6", 0.5, 65.536],
-    ["M6", 0.5, 69.376],
-    ["M6", 0.5, 73.216],
-    ["M6", 0.5, 77.056],
-    ["M6", 0.5, 80.896],
-    ["M6", 0.5, 84.736],
-    ["M6", 0.5, 88.576],
-    ["M6", 0.5, 92.416],
-    ["M6", 0.5, 96.256],
-    ["M6", 0.5, 100.096],
-    ["M6", 0.5, 103.936],
-    ["M6", 0.5, 107.776],
-    ["M6", 0.5, 111.616],
-    ["M6", 0.5, 115.456],
-    ["M6", 0.5, 119.296],
-    ["M6", 0.5, 123.136],
-    ["M6", 0.5, 126.976],
-    ["M6", 0.5, 130.816],
-    ["M6", 0.5, 134.656],
-    ["M6", 0.5, 138.496],
-    ["M6", 0.5, 142.336],
-    ["M6", 0.5, 146.944],
-    ["M6", 0.5, 152.256],
-    ["M6", 0.5, 157.568],
-    ["M6", 0.5, 162.88],
-    ["M6", 0.5, 168.192],
-    ["M6", 0.5, 173.504],
-    ["M6", 0.5, 178.816],
-    ["M6", 0.5, 184.128],
-    ["M6", 0.5, 189.44],
+    ["M6", 0.5, 9.472],
+    ["M6", 0.5, 15.872],
+    ["M6", 0.5, 22.272],
+    ["M6", 0.5, 28.672],
+    ["M6", 0.5, 35.072],
+    ["M6", 0.5, 41.472],
+    ["M6", 0.5, 47.168],
+    ["M6", 0.5, 50.688],
+    ["M6", 0.5, 54.208],
+    ["M6", 0.5, 57.728],
+    ["M6", 0.5, 61.248],
+    ["M6", 0.5, 64.768],
+    ["M6", 0.5, 68.288],
+    ["M6", 0.5, 71.808],
+    ["M6", 0.5, 75.328],
+    ["M6", 0.5, 78.848],
+    ["M6", 0.5, 82.368],
+    ["M6", 0.5, 85.888],
+    ["M6", 0.5, 89.408],
+    ["M6", 0.5, 92.928],
+    ["M6", 0.5, 96.448],
+    ["M6", 0.5, 99.968],
+    ["M6", 0.5, 103.488],
+    ["M6", 0.5, 107.008],
+    ["M6", 0.5, 110.528],
+    ["M6", 0.5, 114.048],
+    ["M6", 0.5, 117.568],
+    ["M6", 0.5, 121.088],
+    ["M6", 0.5, 124.608],
+    ["M6", 0.5, 128.128],
+    ["M6", 0.5, 131.648],
+    ["M6", 0.5, 135.168],
+    ["M6", 0.5, 138.688],
+    ["M6", 0.5, 142.208],
+    ["M6", 0.5, 145.728],
+    ["M6", 0.5, 149.184],
+    ["M6", 0.5, 155.584],
+    ["M6", 0.5, 161.984],
+    ["M6", 0.5, 168.384],
+    ["M6", 0.5, 174.784],
+    ["M6", 0.5, 181.184],
+    ["M6", 0.5, 187.584],
     ["M6", 129.964, 3.072],
-    ["M6", 129.964, 8.384],
-    ["M6", 129.964, 13.696],
-    ["M6", 129.964, 19.008],
-    ["M6", 129.964, 24.32],
-    ["M6", 129.964, 29.632],
-    ["M6", 129.964, 34.944],
-    ["M6", 129.964, 40.256],
-    ["M6", 129.964, 45.568],
-    ["M6", 129.964, 50.176],
-    ["M6", 129.964, 54.016],
-    ["M6", 129.964, 57.856],
-    ["M6", 129.964, 61.696],
-    ["M6", 129.964, 65.536],
-    ["M6", 129.964, 69.376],
-    ["M6", 129.964, 73.216],
-    ["M6", 129.964, 77.056],
-    ["M6", 129.964, 80.896],
-    ["M6", 129.964, 84.736],
-    ["M6", 129.964, 88.576],
-    ["M6", 129.964, 92.416],
-    ["M6", 129.964, 96.256],
-    ["M6", 129.964, 100.096],
-    ["M6", 129.964, 103.936],
-    ["M6", 129.964, 107.776],
-    ["M6", 129.964, 111.616],
-    ["M6", 129.964, 115.456],
-    ["M6", 129.964, 119.296],
-    ["M6", 129.964, 123.136],
-    ["M6", 129.964, 126.976],
-    ["M6", 129.964, 130.816],
-    ["M6", 129.964, 134.656],
-    ["M6", 129.964, 138.496],
-    ["M6", 129.964, 142.336],
-    ["M6", 129.964, 146.944],
-    ["M6", 129.964, 152.256],
-    ["M6", 129.964, 157.568],
-    ["M6", 129.964, 162.88],
-    ["M6", 129.964, 168.192],
-    ["M6", 129.964, 173.504],
-    ["M6", 129.964, 178.816],
-    ["M6", 129.964, 184.128],
-    ["M6", 129.964, 189.44],
+    ["M6", 129.964, 9.472],
+    ["M6", 129.964, 15.872],
+    ["M6", 129.964, 22.272],
+    ["M6", 129.964, 28.672],
+    ["M6", 129.964, 35.072],
+    ["M6", 129.964, 41.472],
+    ["M6", 129.964, 47.168],
+    ["M6", 129.964, 50.688],
+    ["M6", 129.964, 54.208],
+    ["M6", 129.964, 57.728],
+    ["M6", 129.964, 61.248],
+    ["M6", 129.964, 64.768],
+    ["M6", 129.964, 68.288],
+    ["M6", 129.964, 71.808],
+    ["M6", 129.964, 75.328],
+    ["M6", 129.964, 78.848],
+    ["M6", 129.964, 82.368],
+    ["M6", 129.964, 85.888],
+    ["M6", 129.964, 89.408],
+    ["M6", 129.964, 92.928],
+    ["M6", 129.964, 96.448],
+    ["M6", 129.964, 99.968],
+    ["M6", 129.964, 103.488],
+    ["M6", 129.964, 107.008],
+    ["M6", 129.964, 110.528],
+    ["M6", 129.964, 114.048],
+    ["M6", 129.964, 117.568],
+    ["M6", 129.964, 121.088],
+    ["M6", 129.964, 124.608],
+    ["M6", 129.964, 128.128],
+    ["M6", 129.964, 131.648],
+    ["M6", 129.964, 135.168],
+    ["M6", 129.964, 138.688],
+    ["M6", 129.964, 142.208],
+    ["M6", 129.964, 145.728],
+    ["M6", 129.964, 149.184],
+    ["M6", 129.964, 155.584],
+    ["M6", 129.964, 161.984],
+    ["M6", 129.964, 168.384],
+    ["M6", 129.964, 174.784],
+    ["M6", 129.964, 181.184],
+    ["M6", 129.964, 187.584],
     ["M7", 3.2, 0.5],
     ["M7", 3.2, 193.9],
-    ["M7", 8.512, 0.5],
-    ["M7", 8.512, 193.9],
-    ["M7", 13.824, 0.5],
-    ["M7", 13.824, 193.9],
-    ["M7", 19.136, 0.5],
-    ["M7", 19.136, 193.9],
-    ["M7", 24.448, 0.5],
-    ["M7", 24.448, 193.9],
-    ["M7", 29.76, 0.5],
-    ["M7", 29.76, 193.9],
-    ["M7", 34.368, 0.5],
-    ["M7", 34.368, 193.9],
-    ["M7", 38.208, 0.5],
-    ["M7", 38.208, 193.9],
-    ["M7", 42.048, 0.5],
-    ["M7", 42.048, 193.9],
-    ["M7", 45.888, 0.5],
-    ["M7", 45.888, 193.9],
-    ["M7", 49.728, 0.5],
-    ["M7", 49.728, 193.9],
-    ["M7", 53.568, 0.5],
-    ["M7", 53.568, 193.9],
-    ["M7", 57.408, 0.5],
-    ["M7", 57.408, 193.9],
-    ["M7", 61.248, 0.5],
-    ["M7", 61.248, 193.9],
-    ["M7", 65.088, 0.5],
-    ["M7", 65.088, 193.9],
-    ["M7", 68.928, 0.5],
-    ["M7", 68.928, 193.9],
-    ["M7", 72.768, 0.5],
-    ["M7", 72.768, 193.9],
-    ["M7", 76.608, 0.5],
-    ["M7", 76.608, 193.9],
-    ["M7", 80.448, 0.5],
-    ["M7", 80.448, 193.9],
-    ["M7", 84.288, 0.5],
-    ["M7", 84.288, 193.9],
-    ["M7", 88.128, 0.5],
-    ["M7", 88.128, 193.9],
-    ["M7", 91.968, 0.5],
-    ["M7", 91.968, 193.9],
-    ["M7", 95.808, 0.5],
-    ["M7", 95.808, 193.9],
-    ["M7", 99.648, 0.5],
-    ["M7", 99.648, 193.9],
-    ["M7", 103.488, 0.5],
-    ["M7", 103.488, 193.9],
-    ["M7", 108.096, 0.5],
-    ["M7", 108.096, 193.9],
-    ["M7", 113.408, 0.5],
-    ["M7", 113.408, 193.9],
-    ["M7", 118.72, 0.5],
-    ["M7", 118.72, 193.9],
-    ["M7", 124.032, 0.5],
-    ["M7", 124.032, 193.9],
+    ["M7", 9.6, 0.5],
+    ["M7", 9.6, 193.9],
+    ["M7", 16.0, 0.5],
+    ["M7", 16.0, 193.9],
+    ["M7", 22.4, 0.5],
+    ["M7", 22.4, 193.9],
+    ["M7", 28.8, 0.5],
+    ["M7", 28.8, 193.9],
+    ["M7", 34.176, 0.5],
+    ["M7", 34.176, 193.9],
+    ["M7", 37.376, 0.5],
+    ["M7", 37.376, 193.9],
+    ["M7", 40.576, 0.5],
+    ["M7", 40.576, 193.9],
+    ["M7", 43.776, 0.5],
+    ["M7", 43.776, 193.9],
+    ["M7", 46.976, 0.5],
+    ["M7", 46.976, 193.9],
+    ["M7", 50.176, 0.5],
+    ["M7", 50.176, 193.9],
+    ["M7", 53.376, 0.5],
+    ["M7", 53.376, 193.9],
+    ["M7", 56.576, 0.5],
+    ["M7", 56.576, 193.9],
+    ["M7", 59.776, 0.5],
+    ["M7", 59.776, 193.9],
+    ["M7", 62.976, 0.5],
+    ["M7", 62.976, 193.9],
+    ["M7", 66.176, 0.5],
+    ["M7", 66.176, 193.9],
+    ["M7", 69.376, 0.5],
+    ["M7", 69.376, 193.9],
+    ["M7", 72.576, 0.5],
+    ["M7", 72.576, 193.9],
+    ["M7", 75.776, 0.5],
+    ["M7", 75.776, 193.9],
+    ["M7", 78.976, 0.5],
+    ["M7", 78.976, 193.9],
+    ["M7", 82.176, 0.5],
+    ["M7", 82.176, 193.9],
+    ["M7", 85.376, 0.5],
+    ["M7", 85.376, 193.9],
+    ["M7", 88.576, 0.5],
+    ["M7", 88.576, 193.9],
+    ["M7", 91.776, 0.5],
+    ["M7", 91.776, 193.9],
+    ["M7", 94.976, 0.5],
+    ["M7", 94.976, 193.9],
+    ["M7", 100.672, 0.5],
+    ["M7", 100.672, 193.9],
+    ["M7", 107.712, 0.5],
+    ["M7", 107.712, 193.9],
+    ["M7", 114.752, 0.5],
+    ["M7", 114.752, 193.9],
+    ["M7", 121.792, 0.5],
+    ["M7", 121.792, 193.9],
 ]
