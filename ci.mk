@@ -33,7 +33,7 @@ check-place-selftest: $(RESULTS)/5_place.odb
 	@echo "placed design check self-test passed: the unmatched constraint was refused"
 
 CI_STEPS := tech-check-selftest tech-check function place check-place check-place-selftest check-floorplan check-straps \
-    check-vt xcheck scan-flush scan-flush-selftest equivalence early
+    check-vt exceptions exceptions-selftest xcheck scan-flush scan-flush-selftest equivalence equivalence-selftest early
 
 # Every step runs even after a failure, so one landing shows all that is broken. A step whose name is a key of
 # signoff/pending is an open item: it still runs, and counts as open while it fails. Listed and passing is a fault.
