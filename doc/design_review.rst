@@ -117,3 +117,47 @@ second.
      - An asynchronously asserted reset drops ``req_ready`` inside the station's setup window.
      - Both resets assert and release on clock edges, and the synchronized reset gates the outputs.
      - ``reset_core``, ``reset_min``
+
+Sign-off findings
+-----------------
+
+The sign-off runs of the layout gave these findings. Each was traced to its
+cause, and the last column names the check and run that show it closed. All
+hold at SIGNOFF PASS in run 008 (commit df7296a).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 34 20
+
+   * - ID
+     - finding
+     - fix
+     - covered by
+   * - SO-1
+     - Stage 1 of each reset synchronizer fed stage 2 and an output copy (run 006).
+     - The last stage drives two bypass cells; the copy is gone.
+     - crossings, ``reset_core``, ``reset_min`` (runs 007, 008)
+   * - SO-2
+     - 8,385 crossings from the reset pins in mode ``func``: the bypass mux was built with a consensus term that passes the pin whatever ``scan_mode`` is (run 006).
+     - Each bypass is a kit AO22 with ``scan_mode`` beside the raw pin.
+     - crossings, ``make exceptions`` (runs 007, 008)
+   * - SO-3
+     - IR drop 3.69% against 3%, fed at the edges, peak at ``g_bank[2]`` (run 006).
+     - Macro clocks gated by their enables; M3 and M4 straps, redrawn M6 and M7 bands.
+     - ir 2.06% (run 008), ``make check-straps``
+   * - SO-4
+     - V0.M1.AUX.3 markers where router M1 crossed a pin stub's V0 (runs 006, 007).
+     - Detailed routing from M2 up.
+     - drc (run 008), whole-die probe
+   * - SO-5
+     - The equivalence step ended undecided at 40 entries: an out-of-range read left an x in the reference.
+     - Read kept in range; two proved links.
+     - ``make equivalence``, ``make equivalence-selftest`` (run 008)
+   * - SO-6
+     - 12,753 hold buffers, 7,715 on scan inputs, from a 20 ps margin at every end (run 006).
+     - 20 ps only at the SRAM inputs, 5 ps elsewhere.
+     - placed count by class in ``doc/plan.rst`` (run 008)
+   * - SO-7
+     - 37,208 excepted endpoints (run 006).
+     - Follows from SO-2; every exception listed by endpoint.
+     - ``make exceptions``, ``make exceptions-selftest`` (run 007)

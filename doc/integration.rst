@@ -6,14 +6,15 @@ and closed in ASAP7 on the seven-metal stack (M1 to M7). These notes give
 what the switch needs to place, feed, clock and time it. The behaviour at
 the ports is in ``doc/interface.rst``.
 
-Figures marked (006) come from the layout and sign-off of run 006
-(``runs/006-grid-and-full-signoff.rst``) or from ``make views`` on that
-layout, and will be replaced by those of the final run.
+Figures marked (008) come from the layout and sign-off of run 008
+(``runs/008-drc-ir-equivalence.rst``) or from ``make views`` on that
+layout, the first that passed sign-off. Those marked (006) come from run 006
+and were not measured again.
 
 Outline
 -------
 
-The die is 130.464 x 194.400 um (006), with its origin at the lower left
+The die is 130.464 x 194.400 um (008), with its origin at the lower left
 corner. The core is inset by 2.16 um on every side and holds the cell
 rows, the eight ``fakeregfile_128x64`` scoreboard banks and the four
 ``fakeram7_256x34`` log macros. No cell is placed in the 2.16 um ring,
@@ -32,7 +33,7 @@ M5 on the north and south edges. Each pin shape is 0.084 um deep and
 
    * - edge
      - pins, in order
-     - span (um) (006)
+     - span (um) (008)
    * - west
      - station 0 at the north end, then 1, 2 and 3. Within a station, from
        north to south: ``req_valid``, ``req_desc`` (bit 0 first),
@@ -72,44 +73,48 @@ join it there:
 * west and east edges: the ends of the M6 straps, 43 a net on each edge,
   0.544 um wide and 1 um deep.
 
-The straps stand 3.84 um apart (pair to pair) in the middle band of each
-layer and 5.312 um apart towards the edges that the other layer feeds. The
+The M6 pairs stand 3.52 um apart over the middle band and 6.4 um apart
+towards the north and south edges, and the M7 pairs 3.2 um apart over the
+middle band and 6.4 um (west) and 7.04 um (east) towards the edges that M6
+feeds. Inside the block, M4 and M3 straps join them to the rails. The
 strap ends and their coordinates are listed under ``[power]`` in
 ``signoff/dpc.toml``, and ``make power-sources`` prints them from the grid.
 The drop figures below assume that every strap end is joined.
 
-The static drop of the block is 3.69% on
-VDD (25.8 mV) and 3.61% on VSS (25.2 mV) against a limit of 3% (006). Both
-peak over ``g_bank[2]`` in the middle of the die. These are estimates:
+The static drop of the block is 2.06% on VDD (14.4 mV) and 1.98% on VSS
+(13.9 mV) against a limit of 3% (008). Both peak beside ``g_bank[2]`` in
+the middle of the die. These are estimates:
 
-* the workload test gave 93.9 mW for the block (006);
+* the workload test gave 67.4 mW for the block (008);
 * the SRAM macros have no characterized power, so each ``fakeregfile_128x64``
   is taken at 1.5 mW and each ``fakeram7_256x34`` at 1.0 mW;
 * the grid is fed at the strap ends listed under ``[power]``, as ideal
   sources.
 
 The drop of the switch grid up to the pins adds to these figures, so the
-switch must leave room for the block's share in its own budget. The drop is
-an open item of the block.
+switch must leave room for the block's share in its own budget.
 
 Clocks
 ------
 
 ``clk`` runs at 900 MHz (1.111 ns) and ``ring_clk`` at 100 MHz, asynchronous
 to each other. Insertion delay and skew of ``clk`` at the flops, on
-sign-off's parasitics (006):
+sign-off's parasitics, from ``make check-clock-routed`` (008):
 
 ====== ========================== ===========
 corner insertion delay (ps)       skew (ps)
 ====== ========================== ===========
-SS     268.6 to 312.8             44.1
-FF     172.7 to 202.9             30.2
+SS     229.9 to 289.9             60.0
+FF     145.9 to 190.6             44.7
 ====== ========================== ===========
+
+The SRAM clock pins sit behind their own clock gates and end the earliest
+(229.9 ps at SS, against 243.8 ps for the first register).
 
 The switch balances its neighbouring registers against these figures. The
 timing models give the same tree as ``min_clock_tree_path`` and
-``max_clock_tree_path`` of ``clk`` (SS 257.3 and 310.6 ps, FF 167.4 and
-200.1 ps, at zero clock slew).
+``max_clock_tree_path`` of ``clk`` (SS 219.4 and 291.0 ps, FF 140.7 and
+192.4 ps, at the smallest clock slew of the table; 008).
 
 Port budgets
 ------------
@@ -217,11 +222,11 @@ clock gates.
 ====== ============ =============== ===================================
 chain  clock        flops           pins
 ====== ============ =============== ===================================
-0 to 6 ``clk``      1,464 to 1,465  ``scan_in[k]``, ``scan_out[k]``
+0 to 6 ``clk``      1,463 to 1,464  ``scan_in[k]``, ``scan_out[k]``
 7      ``ring_clk`` 113             ``scan_in[7]``, ``scan_out[7]``
 ====== ============ =============== ===================================
 
-The chain lengths are those of the run 006 layout (``5_place.log``).
+The chain lengths are those of the run 008 layout (``5_place.log``).
 
 Routing over the block
 ----------------------
@@ -235,8 +240,8 @@ switch grid on M6 and M7 meets the block's strap ends at the die edge.
 Vt mix
 ------
 
-The routed block has 87,896 standard cells: 86,194 LVT, 1,678 SLVT (1.9%)
-and 24 RVT, against a limit of 32% SLVT (006, ``scripts/check_vt.py`` on
+The routed block has 80,987 standard cells: 79,637 LVT, 1,306 SLVT (1.6%)
+and 44 RVT, against a limit of 32% SLVT (008, ``scripts/check_vt.py`` on
 ``final.def``). The RVT cells are the clock gates that the RTL instantiates.
 
 Views
@@ -274,15 +279,15 @@ without the 5% derate, so the switch applies both, as for any cell. Timed
 on the views' own parasitics, the design differs from each model by exactly
 the uncertainty on every input group (30.0 ps setup, 8.0 ps hold) and by
 the derate on the outputs (``port_block`` at SS: 723.0 ps late in the
-design, 688.2 ps in the model). Against sign-off's parasitics, which
-``model_compare.rpt`` uses, the differences are (006):
+design, 688.2 ps in the model; 006). Against sign-off's parasitics, which
+``model_compare.rpt`` uses, the differences are (008):
 
 ====== ======================== ========================== ===========================
 corner setup, model - design    hold, model - design       clock to output, late / early
 ====== ======================== ========================== ===========================
-SS     -14.8 to -31.2 ps        -5.6 to -9.6 ps            -4.7 to -22.3 / +9.7 to +37.9 ps
-TT     -22.2 to -30.5 ps        -6.9 to -9.3 ps            -3.3 to -17.3 / +7.0 to +28.8 ps
-FF     -24.4 to -30.1 ps        -6.3 to -8.7 ps            -3.8 to -14.1 / +5.3 to +21.6 ps
+SS     -18.4 to -33.5 ps        -3.9 to -8.3 ps            -6.8 to -15.4 / +8.4 to +30.1 ps
+TT     -22.9 to -32.5 ps        -4.9 to -8.1 ps            -5.1 to -12.4 / +5.9 to +22.2 ps
+FF     -24.8 to -32.0 ps        -5.7 to -8.2 ps            -4.0 to -10.5 / +4.4 to +17.9 ps
 ====== ======================== ========================== ===========================
 
 The rest of the spread comes from the extraction: the views' parasitics

@@ -291,6 +291,37 @@ size. It keeps one request per cycle per station (32 non-posted entries
 and 8 for posted writes per destination), and it reduces only the
 outstanding capacity.
 
+The planned size is therefore corrected to the count at 40 entries, the
+lowest setting the plan allows: about 70,000 synthesized cells and
+81,000 placed. The placed count of the final layout (run 008, from
+``final.def``) by class:
+
+=========================================== ========
+class                                       cells
+=========================================== ========
+synthesized cells kept                      67,882
+logic cones rebuilt by setup repair         1,003
+setup buffers                               3,820
+hold buffers on functional paths            2,945
+hold buffers on scan paths                  2,624
+hold buffers on output ports                220
+clock tree (buffers and delay cells)        745
+port buffers                                711
+``scan_en`` buffer tree                     430
+tie cells, one for each tied pin            550
+design-rule buffers                         69
+total                                       80,999
+=========================================== ========
+
+Synthesis gave 69,544 cells, so layout adds 16%. Run 006 added 29%
+(87,896 from 68,360), of which 12,753 were hold buffers. The hold repair
+then kept 20 ps in hand at every end, which the short paths into the SRAMs
+need, and 7,715 of its buffers fed only scan inputs. The flow now keeps the
+20 ps only at the SRAM inputs and 5 ps elsewhere. The scan-path hold buffers
+that remain cover the clock skew between neighbouring flops on different
+leaves of the tree, since the chains are stitched by place before the tree
+is built.
+
 Floorplan
 ---------
 
@@ -353,16 +384,29 @@ clock pin. The clock enters at mid-height on the east edge. The tree is
 built from a centre tap, with every gated net listed so that gated and free
 branches are balanced, and the macro clock pins hang on the register tree.
 
-The grid has M1 and M2 rails, M5 straps (0.504 um every 2.688 um) and M6
-and M7 straps (0.544 um, 3.84 um apart in a middle band and 5.312 um toward
-the edges that the other layer feeds). The supply
-pins are the M7 strap ends on the north and south edges and the M6 strap
-ends on the west and east edges, because the switch reaches the block only
-at its edges and has no layer above M7. The sign-off IR run is fed at these
-points. Straps take at most 30% of the M6 and M7 tracks
-(``scripts/check_straps.py``). The SRAM power for the IR run is an estimate
-(1.5 mW per 128x64, 1.0 mW per 256x34), since the macros have no power
-data.
+The grid has M1 and M2 rails, narrow M3 straps under the M5 straps, M4
+straps, M5 straps (0.504 um every 2.688 um) and M6 and M7 straps (0.544 um).
+The block is fed only at its edges and most of its current is drawn by the
+bank column in the east half, so the current has to cross the die sideways.
+M4 (pairs of 0.408 um every 2.304 um over the middle band) and M6 carry it
+from west to east, and M7 from north and south. The M6 and M7 pairs stand
+closer over the banks (3.52 and 3.2 um) than toward the edges that the
+other layer feeds (6.4 and 7.04 um). The M3 straps (0.09 um) take the rails
+up to M4 and M5, and stay narrow so that the cells under them keep their M3
+pin access. The supply pins are the M7 strap ends on the north and south
+edges and the M6 strap ends on the west and east edges, because the switch
+reaches the block only at its edges and has no layer above M7. The sign-off
+IR run is fed at these points. Straps take at most 30% of the tracks of M3,
+M4, M6 and M7 (``scripts/check_straps.py``: 10.4%, 29.6%, 29.7% and 29.9%).
+The SRAM power for the IR run is an estimate (1.5 mW per 128x64, 1.0 mW per
+256x34), since the macros have no power data.
+
+Each macro port is clocked through a clock gate whose enable is the macro's
+own input register, so that a macro's clock pins, which draw its power at
+every edge, toggle only in cycles that use that port.
+
+Signal wires use M2 to M7. M1 carries only the via landings on the cell pins,
+because router wires on M1 across a pin's stub broke V0.M1.AUX.3.
 
 The seven-layer technology is derived at build time (``tech/``): every
 layer above M7, with its vias and via rules, is removed from the kit's
@@ -375,4 +419,13 @@ RTL freeze
 The RTL is frozen at commit e2cea79. The sign-off coverage check passes on it
 (99.3% of lines and 98.2% of branches against 90%, ``signoff run --only coverage`` at commit
 a812c5c), and it runs in CI from here on. A later RTL change needs a reason from a report, a review
-or a failing test, named in its commit.
+or a failing test, named in its commit. Three have been made since, each with its report:
+
+========= ======================================================= ===========================================
+commit    change                                                  reason
+========= ======================================================= ===========================================
+e515a3d   reset synchronizer: one load on stage 1, bypass as      crossings check, run 006
+          kit AND-OR cells
+e226b39   macro clocks gated by their enables                     power and IR reports, run 007
+e226b39   UR walk reads freed entries in range                    synthesis warning SV-276, equivalence job
+========= ======================================================= ===========================================

@@ -10,16 +10,16 @@ dpc,bench_ur_drain_cycles,104
 dpc,bench_ur_restart_cycles,24
 dpc,bench_workload_end_ns,3662
 dpc,bench_workload_start_ns,441
-dpc,cell_area_um2,11234.3
+dpc,cell_area_um2,10630.9
 dpc,core_area_um2,23977.5
 dpc,die_area_um2,25362.2
-dpc,excepted_endpoints,37208
+dpc,excepted_endpoints,20424
 dpc,exceptions,20
-dpc,hold_slack_ns,0.018024
+dpc,hold_slack_ns,0.007453
 dpc,max_delays_ns,11.111
 dpc,period_ns,1.111
-dpc,power_mw,93.9106
-dpc,setup_slack_ns,0.061842
-dpc,synth_cells,68360
-dpc,timed_endpoints,43564
-dpc,wire_length_um,659533
+dpc,power_mw,67.4183
+dpc,setup_slack_ns,0.056699
+dpc,synth_cells,69532
+dpc,timed_endpoints,43572
+dpc,wire_length_um,650229

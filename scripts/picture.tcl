@@ -4,5 +4,9 @@ foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
 }
 read_def $::env(PICTURE_DEF)
 
-# About 800 pixels across the 139.5 um die
-save_image -resolution 0.175 $::env(PICTURE)
+# About 750 pixels across the 130.5 um die, unless a coarser scale is asked for
+set resolution 0.175
+if {[info exists ::env(PICTURE_RESOLUTION)]} {
+    set resolution $::env(PICTURE_RESOLUTION)
+}
+save_image -resolution $resolution $::env(PICTURE)
