@@ -2,6 +2,8 @@
 
 # Synthesis: gatesyn with its Tcl script form.
 SYNTHESIZE = gatesyn tools/synth.tcl
+# The notes of synthesis on the clock it could meet and on the paths behind it, printed after each run.
+SYNTH_TIMING_NOTES = grep -E "FLOW-040|FLOW-042"
 
 # Layout: laypnr takes OpenROAD's Tcl, one stage script per call.
 LAYOUT = laypnr -no_splash -threads $(THREADS) -exit
