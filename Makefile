@@ -95,7 +95,7 @@ $(STAMPS)/synth.sha: FORCE
 $(NETLIST): $(STAMPS)/synth.sha | $(TECH_LEF)
 	@mkdir -p $(dir $@)
 	DPC_MODE=func $(SYNTHESIZE) $(dir $@) $(SDC) $(RTL_FILES) > $(dir $@)/synth.log 2>&1 || { tail -20 $(dir $@)/synth.log; exit 1; }
-	@grep -E "FLOW-040|FLOW-042" $(dir $@)/synth.log || true
+	@$(SYNTH_TIMING_NOTES) $(dir $@)/synth.log || true
 
 # LAYOUT STAGES
 

@@ -427,5 +427,5 @@ commit    change                                                  reason
 e515a3d   reset synchronizer: one load on stage 1, bypass as      crossings check, run 006
           kit AND-OR cells
 e226b39   macro clocks gated by their enables                     power and IR reports, run 007
-e226b39   UR walk reads freed entries in range                    synthesis warning SV-276, equivalence job
+e226b39   UR walk reads freed entries in range                    synthesis warning, equivalence job
 ========= ======================================================= ===========================================

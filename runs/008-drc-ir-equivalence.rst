@@ -55,8 +55,8 @@ Equivalence
 A 64-entry run of today's flow proved on its synthesized (23 s) and placed
 (57 s) netlists, so neither the synchronizer border, the scan chains nor
 the hold buffers were the cause. At 40 entries the UR walk read
-``freed_hot`` past its end when its mask ran empty (candidate 63, synthesis
-warning SV-276). The reference then held an x in reachable states that no
+``freed_hot`` past its end when its mask ran empty (candidate 63, which synthesis
+warned of). The reference then held an x in reachable states that no
 register relation could match. With the read kept in range (commit
 e226b39) the step proves as two links: the RTL against synthesis (27 s) and
 synthesis against the placed netlist, register by register (6 s), with x
