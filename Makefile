@@ -124,6 +124,7 @@ SLACK_REPORT := $(BUILD)/signoff/slack/report.json
 export ECO_SPEF := $(BUILD)/signoff/slack/parasitics/CORNER.spef
 
 $(SLACK_REPORT): $(RESULTS)/10_fill.odb
+	@mkdir -p $(BUILD)/signoff
 	signoff run signoff/dpc.toml --only slack,electrical -D layout=10_fill --out $(BUILD)/signoff/slack > $(BUILD)/signoff/slack.log 2>&1 || true
 	@test -f $@ || { tail -20 $(BUILD)/signoff/slack.log; exit 1; }
 	@tail -3 $(BUILD)/signoff/slack.log
@@ -376,6 +377,7 @@ early: $(RESULTS)/6_repair.odb
 # minutes and up to 36 GB at this size, so no other large job should run beside it. Our checks run even where
 # sign-off fails, and the target fails if any of them does.
 signoff: $(RESULTS)/final.gds
+	@mkdir -p $(BUILD)/signoff
 	signoff run signoff/dpc.toml -j 4 --out $(BUILD)/signoff/full > $(BUILD)/signoff/full.log 2>&1; \
 	    echo $$? > $(BUILD)/signoff/full.status
 	@tail -1 $(BUILD)/signoff/full.log
