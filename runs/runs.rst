@@ -10,8 +10,9 @@ run stage reached                   WNS           TNS hold  overflow DRC      ce
 006 full sign-off, grid rework      +61.8         0   +18.0 0        4 (deck) 87,896 11,234 um² of cells, 63.0%
 007 reset fix, hold margins         +64.5         0   +8.2  0        1 (deck) 81,179 10,702 um² of cells, 60.8%
 008 grid, macro clock gates, DRC    +56.7         0   +7.5  0        0        80,987 10,631 um² of cells, 60.5%
+009 release 1.0, clean checkout     +56.7         0   +7.5  0        0        80,987 10,631 um² of cells, 60.5%
 === =============================== ============= === ===== ======== ======== ====== ==========================
 
 DRC counts the router's violations; 4 (deck) are the sign-off deck's markers.
 ``runs/signoff.csv`` holds the figures of run 008, written by ``signoff run --record``. Run 008 is
-the first SIGNOFF PASS.
+the first SIGNOFF PASS; run 009 repeated it from a clean checkout and passed ``--release``.

@@ -11,12 +11,14 @@ seven-metal stack (M1 to M7) at 900 MHz, with twelve SRAM macros.
 
 ![floorplan: macros, station bands, pins and straps](doc/floorplan.png)
 
-**Status: signed off.** `signoff run signoff/dpc.toml` printed SIGNOFF PASS
-for level `dpc` in run 008, with every own check passing and nothing left in
-`signoff/pending`. The figures below come from run 008 at commit df7296a
-(`runs/008-drc-ir-equivalence.rst`), unless another run is named. The IR
-figures rest on the SRAM power that the specification gives and are
-estimates.
+**Status: signed off, release 1.0.** `signoff run signoff/dpc.toml`
+printed SIGNOFF PASS for level `dpc` in run 008 (commit df7296a), and again
+from a clean checkout of commit 87b5d9d in run 009, both with `make signoff`
+and with `--release`, with every own check passing and nothing left in
+`signoff/pending`. Tag `v1.0` marks the release. The figures below come
+from run 008 (`runs/008-drc-ir-equivalence.rst`), which run 009 matched
+exactly, unless another run is named. The IR figures rest on the SRAM power
+that the specification gives and are estimates.
 
 RTL freeze: the RTL of commit e2cea79 is frozen. The three changes since
 then are listed with their reasons in `doc/plan.rst` (RTL freeze).
@@ -46,7 +48,7 @@ then are listed with their reasons in `doc/plan.rst` (RTL freeze).
 | coverage | 90% of lines and branches | 99.26% lines, 98.9% branches | runs/008 |
 | mutants | 85% of all, 70% of control | 28 of 30, 17 of 20 | runs/008 |
 | power, workload window | none | 67.4 mW | runs/008 |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | runs/008 |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks; from a clean checkout 29 checks, also with `--release` | runs/008, runs/009 |
 
 ## Using it
 
