@@ -41,9 +41,9 @@ then are listed with their reasons in `doc/plan.rst` (RTL freeze).
 | DRC | no marker | 0 markers in the checked windows | runs/008 |
 | equivalence, own step | proved | RTL = synthesis = placed netlist, 33 s | runs/008 |
 | request and release rate per station | 100% | 100% and 100% | bench `test=workload`, runs/008 |
-| block of a triggered port | within 4 cycles | 2 cycles | bench `test=contain` |
-| propagation | one cycle per step | one cycle per step over a 15-step chain | bench `test=contain` |
-| full purge pass | 256 cycles | 256 cycles | bench `test=purge` |
+| block of a triggered port | within 4 cycles | 2 cycles | bench `test=contain`, runs/008 |
+| propagation | one cycle per step | one cycle per step over a 15-step chain | bench `test=contain`, runs/008 |
+| full purge pass | 256 cycles | 256 cycles | bench `test=purge` (bench_purge_pass_cycles), runs/008 |
 | size | about 50,000 placed instances in the first plan; corrected estimate at 40 entries about 70,000 synthesized and 81,000 placed | 69,532 synthesized, 80,987 placed: meets the corrected estimate, misses the first plan by 62% | runs/008, `doc/plan.rst` (Size) |
 | coverage | 90% of lines and branches | 99.26% lines, 98.9% branches | runs/008 |
 | mutants | 85% of all, 70% of control | 28 of 30, 17 of 20 | runs/008 |
