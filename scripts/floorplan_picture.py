@@ -7,6 +7,8 @@ import klayout.lay as lay
 STATIONS = 4
 HEIGHT_PIXELS = 760
 MARGIN = 16.0
+LABEL_CLEARANCE = 3.0
+LABEL_STEP = 0.5
 
 STRAP_COLOURS = {"M5": 0xb8d4b0, "M6": 0xe8a0a0, "M7": 0x8fb0e0}
 STRAP_ORDER = ("M5", "M7", "M6")
@@ -166,6 +168,7 @@ class Picture:
         self.top = self.layout.create_cell("picture")
         self.styles = []
         self.font = db.TextGenerator.default_generator()
+        self.texts = []
 
     def layer(self, fill, frame=None, width=1, pattern=0):
         index = self.layout.layer(len(self.styles) + 1, 0)
@@ -176,13 +179,51 @@ class Picture:
         self.top.shapes(layer).insert(box)
 
     # The built-in font has capitals only, 0.7 um tall at magnification one, so labels print in upper case.
-    def text(self, layer, string, centre, height, vertical=False):
+    def text_shapes(self, string, centre, height, vertical):
         shapes = self.font.text(string, self.layout.dbu, height / 0.7)
         box = shapes.bbox()
         shift = db.Trans(-box.center().x, -box.center().y)
         turn = db.Trans.R90 if vertical else db.Trans.R0
         move = db.Trans(round(centre.x / self.layout.dbu), round(centre.y / self.layout.dbu))
-        self.top.shapes(layer).insert(shapes.transformed(move * turn * shift))
+        return shapes.transformed(move * turn * shift)
+
+    def text(self, layer, string, centre, height, vertical=False):
+        shapes = self.text_shapes(string, centre, height, vertical)
+        self.top.shapes(layer).insert(shapes)
+        box = shapes.bbox().to_dtype(self.layout.dbu)
+        self.texts.append((string, box))
+        return box
+
+    def crowding(self, box):
+        grown = box.enlarged(LABEL_CLEARANCE, LABEL_CLEARANCE)
+        return [string for string, placed in self.texts if grown.overlaps(placed)]
+
+    # A label that would cover text already drawn is moved along its edge, nearest free position
+    # first, and must stay inside the picture.
+    def label(self, layer, string, centre, height, vertical, area):
+        box = self.text_shapes(string, centre, height, vertical).bbox().to_dtype(self.layout.dbu)
+        along = db.DVector(0, LABEL_STEP) if vertical else db.DVector(LABEL_STEP, 0)
+        distance = 0
+        while True:
+            inside = False
+            for side in ((1,) if distance == 0 else (-1, 1)):
+                shift = along * (side * distance)
+                moved = box.moved(shift)
+                if not area.contains(moved.p1) or not area.contains(moved.p2):
+                    continue
+                inside = True
+                if not self.crowding(moved):
+                    return self.text(layer, string, centre + shift, height, vertical)
+            if not inside:
+                sys.exit(f"no room for label {string} near {centre}: along its edge it meets "
+                         + ", ".join(self.crowding(box)) + " or leaves the picture")
+            distance += 1
+
+    def check_texts(self):
+        for index, (first, first_box) in enumerate(self.texts):
+            for second, second_box in self.texts[index + 1:]:
+                if first_box.overlaps(second_box):
+                    sys.exit(f"labels {first} at {first_box} and {second} at {second_box} overlap")
 
     # The view takes the layout over, so a picture can be saved only once.
     def save(self, path, area, height):
@@ -289,25 +330,6 @@ def main():
             mark = db.DBox(point.x - half, die.top, point.x + half, die.top + tick)
         picture.box(group_layers[group], mark)
 
-    # PIN GROUP LABELS
-
-    label = 3.0
-    gap = tick + 2.6
-    points = found["containment"]
-    picture.text(group_layers["containment"], "port_contain, port_block",
-                 db.DPoint(sum(p.x for p in points) / len(points), die.top + gap), label)
-    points = found["completion"]
-    picture.text(group_layers["completion"], "completion",
-                 db.DPoint(die.right + gap, sum(p.y for p in points) / len(points)), label, vertical=True)
-    points = found["clock and reset"]
-    picture.text(group_layers["clock and reset"], "clk, rst_n",
-                 db.DPoint(die.right + gap, min(p.y for p in points) - 9.0), label, vertical=True)
-    points = found["ring"]
-    picture.text(group_layers["ring"], "ring",
-                 db.DPoint(sum(p.x for p in points) / len(points), die.bottom - gap), label)
-    points = sorted(p.x for p in found["scan"])
-    picture.text(group_layers["scan"], "scan", db.DPoint(points[0] + 5.0, die.bottom - gap), label)
-
     # LEGEND
 
     legend_y = die.bottom - MARGIN + 4.0
@@ -320,7 +342,27 @@ def main():
     picture.box(log_layer, db.DBox(x + 3.0, legend_y - 1.2, x + 6.0, legend_y + 1.2))
     picture.text(text, "SRAM", db.DPoint(x + 13.0, legend_y), 2.6)
 
+    # PIN GROUP LABELS
+
     area = db.DBox(die.left - MARGIN, die.bottom - MARGIN, die.right + MARGIN, die.top + MARGIN)
+    label = 3.0
+    gap = tick + 2.6
+    points = found["containment"]
+    picture.label(group_layers["containment"], "port_contain, port_block",
+                  db.DPoint(sum(p.x for p in points) / len(points), die.top + gap), label, False, area)
+    points = found["completion"]
+    picture.label(group_layers["completion"], "completion",
+                  db.DPoint(die.right + gap, sum(p.y for p in points) / len(points)), label, True, area)
+    points = found["clock and reset"]
+    picture.label(group_layers["clock and reset"], "clk, rst_n",
+                  db.DPoint(die.right + gap, sum(p.y for p in points) / len(points)), label, True, area)
+    points = found["ring"]
+    picture.label(group_layers["ring"], "ring",
+                  db.DPoint(sum(p.x for p in points) / len(points), die.bottom - gap), label, False, area)
+    points = sorted(p.x for p in found["scan"])
+    picture.label(group_layers["scan"], "scan", db.DPoint(points[0] + 5.0, die.bottom - gap), label, False, area)
+
+    picture.check_texts()
     picture.save(output, area, HEIGHT_PIXELS)
     print(f"floorplan picture {output}: {len(banks)} banks, {len(logs)} logs, {len(pins)} pins, "
           + ", ".join(f"{len(straps[layer])} {layer} straps" for layer in ("M5", "M6", "M7")))
