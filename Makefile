@@ -319,9 +319,18 @@ power-sources: $(RESULTS)/3_pdn.odb
 	@$(PYTHON_ODB) scripts/power_sources.py $(RESULTS)/3_pdn.def $(CHECK_LEFS) 2>/dev/null | grep -v '^\[\|ORD-0039'
 
 # No control output is unknown after reset in a four-state run, and a copy of the RTL without one reset is refused.
-.PHONY: xcheck
+# The netlist forms run the same bench on a netlist with the cell models, and must refuse a copy in which one
+# register of st0_req_ready has no driver on D. XCHECK_NETLIST names the netlist of xcheck-netlist, such as an ECO's.
+.PHONY: xcheck xcheck-final xcheck-netlist
 xcheck:
 	scripts/xcheck
+
+xcheck-final: $(RESULTS)/final.odb
+	scripts/xcheck --netlist $(RESULTS)/final.v
+
+xcheck-netlist:
+	@test -n "$(XCHECK_NETLIST)" || { echo "xcheck-netlist needs XCHECK_NETLIST, the netlist to simulate"; exit 1; }
+	scripts/xcheck --netlist $(XCHECK_NETLIST)
 
 # SCAN
 

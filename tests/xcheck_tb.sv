@@ -195,9 +195,9 @@ module xcheck_tb;
     // traffic, with one port contained for a while
     traffic_on = 1'b1;
     repeat (150) @(posedge clk);
-    port_contain[6] = 1'b1;
+    port_contain[6] <= 1'b1;
     repeat (20) @(posedge clk);
-    port_contain[6] = 1'b0;
+    port_contain[6] <= 1'b0;
     repeat (150) @(posedge clk);
     traffic_on = 1'b0;
     repeat (150) @(posedge clk);
