@@ -24,23 +24,23 @@ EQ_LAYOUT_KEYS = 'mode: strict' 'budget_wall_s: 180'
 
 # JOB FOLDERS
 
-# RTL against a synthesized netlist (folder, netlist)
+# RTL against a synthesized netlist (folder, netlist; the ECO adds its RTL files and synthesis folder)
 define eq_rtl_job
 	rm -rf $(1) && mkdir -p $(1)/in
 	gatesyn ref --top dpc $(addprefix --lib ,$(EQ_LIBS)) $(addprefix -I ,$(RTL_INCLUDES)) --remove-port scan_out \
-	    --findings $(1)/in/findings.txt -o $(1)/in/golden.v $(RTL_FILES) > $(1)/ref.log 2>&1 \
+	    --findings $(1)/in/findings.txt -o $(1)/in/golden.v $(or $(3),$(RTL_FILES)) > $(1)/ref.log 2>&1 \
 	    || { tail -5 $(1)/ref.log; exit 1; }
-	cp -r $(RESULTS)/synth/stages $(1)/in/stages
+	cp -r $(or $(4),$(RESULTS)/synth)/stages $(1)/in/stages
 	python3 tools/drop_port.py scan_out $(2) $(1)/in/net.v
 	$(call eq_job_file,$(1),$(EQ_RTL_GOLDEN),$(EQ_RTL_CANDIDATE),$(EQ_RTL_KEYS))
 endef
 
-# Synthesized against placed netlist (folder, synthesized, placed)
+# Synthesized against placed netlist (folder, synthesized, placed, keys if not those above)
 define eq_layout_job
 	rm -rf $(1) && mkdir -p $(1)/in
 	python3 tools/drop_port.py scan_out $(2) $(1)/in/golden.v
 	python3 tools/drop_port.py scan_out $(3) $(1)/in/net.v
-	$(call eq_job_file,$(1),$(EQ_LAYOUT_GOLDEN),$(EQ_LAYOUT_CANDIDATE),$(EQ_LAYOUT_KEYS))
+	$(call eq_job_file,$(1),$(EQ_LAYOUT_GOLDEN),$(EQ_LAYOUT_CANDIDATE),$(or $(4),$(EQ_LAYOUT_KEYS)))
 endef
 
 define eq_job_file
@@ -89,3 +89,46 @@ equivalence-selftest: $(RESULTS)/6_repair.odb
 	@test "$$(cat $(EQ_TEST)/rtl/status)" = 1 || { echo "the RTL link did not refuse the inverted output"; exit 1; }
 	@test "$$(cat $(EQ_TEST)/layout/status)" = 1 || { echo "the layout link did not refuse the changed gate"; exit 1; }
 	@echo "equivalence self-test passed: both bad netlists were refused"
+
+# ECO
+
+# The patched RTL against its synthesized netlist, and that netlist against the final netlist of the ECO, which
+# is the layout of release 1.0 with the changed cones carried in.
+ECO_EQ_WORK = $(or $(realpath $(ECO_RESULTS)),$(error $(ECO_RESULTS) does not exist))/eqcheck
+
+# The layout of 1.0 keeps seven registers of pair counter (9, 9) that the synthesis of the patched RTL drops as
+# unread, so registers cannot pair one to one: the link runs in mode replace, as the RTL link does.
+EQ_ECO_LAYOUT_KEYS = 'mode: replace' 'budget_wall_s: 420'
+.PHONY: equivalence-eco
+
+equivalence-eco:
+	rm -rf $(ECO_EQ_WORK)
+	$(call eq_rtl_job,$(ECO_EQ_WORK)/rtl,$(ECO_NETLIST),$(shell python3 scripts/eco_design.py --files $(ECO_SOURCE)/design.json),$(ECO_RESULTS)/synth)
+	$(call eq_run,$(ECO_EQ_WORK)/rtl)
+	$(call eq_layout_job,$(ECO_EQ_WORK)/layout,$(ECO_NETLIST),$(ECO_RESULTS)/final.v,$(EQ_ECO_LAYOUT_KEYS))
+	$(call eq_run,$(ECO_EQ_WORK)/layout)
+	@test "$$(cat $(ECO_EQ_WORK)/rtl/status)" = 0 && test "$$(cat $(ECO_EQ_WORK)/layout/status)" = 0
+	@echo "equivalence proved: patched RTL = its synthesized netlist = final netlist of the ECO"
+
+# The layout link of the ECO runs in mode replace, where a difference deep in the logic can end with no answer
+# (exit 2), which fails the step but shows no difference. Its self-test must see a copy with an output inverted
+# behind its driver refused as different (exit 1), and a copy with one gate of the patch changed not proved.
+ECO_EQ_TEST = $(or $(realpath $(ECO_RESULTS)),$(error $(ECO_RESULTS) does not exist))/eqcheck_selftest
+.PHONY: equivalence-eco-selftest
+
+equivalence-eco-selftest:
+	rm -rf $(ECO_EQ_TEST) && mkdir -p $(ECO_EQ_TEST)
+	sed -e 's/\.Y(st0_rel_ready)/.Y(eq_fault)/' -e 's/^\( *\)output st0_rel_ready;/&\n\1wire eq_fault;/' \
+	    -e '/^module dpc\b/,/^endmodule/s/^endmodule/  INVx1_ASAP7_75t_L eq_fault_inverter (.A(eq_fault), .Y(st0_rel_ready));\nendmodule/' \
+	    $(ECO_RESULTS)/final.v > $(ECO_EQ_TEST)/final_inverted_output.v
+	sed '0,/ AND2x2_ASAP7_75t_L eco_trigger_cell_/s// OR2x2_ASAP7_75t_L eco_trigger_cell_/' $(ECO_RESULTS)/final.v \
+	    > $(ECO_EQ_TEST)/final_changed_gate.v
+	@test $$(diff $(ECO_RESULTS)/final.v $(ECO_EQ_TEST)/final_inverted_output.v | grep -c '^>') = 3 || { echo "output not inverted"; exit 1; }
+	@test $$(diff $(ECO_RESULTS)/final.v $(ECO_EQ_TEST)/final_changed_gate.v | grep -c '^>') = 1 || { echo "gate not changed"; exit 1; }
+	$(call eq_layout_job,$(ECO_EQ_TEST)/inverted,$(ECO_NETLIST),$(ECO_EQ_TEST)/final_inverted_output.v,$(EQ_ECO_LAYOUT_KEYS))
+	$(call eq_run,$(ECO_EQ_TEST)/inverted)
+	$(call eq_layout_job,$(ECO_EQ_TEST)/changed,$(ECO_NETLIST),$(ECO_EQ_TEST)/final_changed_gate.v,$(EQ_ECO_LAYOUT_KEYS))
+	$(call eq_run,$(ECO_EQ_TEST)/changed)
+	@test "$$(cat $(ECO_EQ_TEST)/inverted/status)" = 1 || { echo "the ECO layout link did not refuse the inverted output"; exit 1; }
+	@test "$$(cat $(ECO_EQ_TEST)/changed/status)" != 0 || { echo "the ECO layout link proved the changed gate"; exit 1; }
+	@echo "ECO equivalence self-test passed: the inverted output was refused and the changed gate was not proved"
