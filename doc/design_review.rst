@@ -6,7 +6,7 @@ had only the requirements and the plan. Each finding below was shown with a
 failing case, and the plan was fixed before the RTL was written. The last
 column names the bench run (``+test=NAME``) or the layout run that covers
 it. Findings DR-01 to DR-14 come from the first round, SR-1 to SR-6 from the
-second.
+second. The change of release 1.1 had a review of its own (TR-1 to TR-4).
 
 .. list-table::
    :header-rows: 1
@@ -161,3 +161,43 @@ hold at SIGNOFF PASS in run 008 (commit df7296a).
      - 37,208 excepted endpoints (run 006).
      - Follows from SO-2; every exception listed by endpoint.
      - ``make exceptions``, ``make exceptions-selftest`` (run 007)
+
+Software trigger review (release 1.1)
+-------------------------------------
+
+Before the change of release 1.1 (register ``TRIGGER``, see ``eco/``) was
+written, a reviewer who had only the changed ``doc/interface.rst`` and the
+request worked the meetings of a software trigger through it, cycle by
+cycle. The four faults found were fixed in the specification before the
+RTL and bench were written. Write edge W is the edge at which the core
+carries out the ``TRIGGER`` write.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 6 40 30 18
+
+   * - ID
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - TR-1
+     - high
+     - The recovery conditions of p first hold in the cycle that begins at edge W. The recovery section holds the recovery, but the table row "write at the edge at which a recovery takes effect" could be read as that same edge and promised a fall and a new containment.
+     - The row names the edge at which ``port_block[p]`` falls; a separate statement covers the write at the edge that begins the recovery cycle (recovery deferred one cycle).
+     - ``trigger``
+   * - TR-2
+     - high
+     - "The bound is 4 cycles" let ``port_block[p]`` rise at W + 4, where a ``CONTAINED`` read carried out at W + 4 would still read the bit clear, against the read-order row.
+     - ``port_block[p]`` rises exactly at W + 1 for a write; the read-order row states the 4-cycle spacing of accesses that it rests on.
+     - ``trigger``
+   * - TR-3
+     - medium
+     - The row for an already contained port said "nothing else changes" though a pending recovery is deferred, and "first rise" was unclear after a recovery and a second containment.
+     - The row points to the deferral, and times count from the rise that began the current containment.
+     - ``trigger``
+   * - TR-4
+     - medium
+     - The core reset text did not fix the edge of the first access after the reset, and "or later" was wrong once a port had been recovered.
+     - The first waiting access is carried out at R + 2 for a release at edge R; the statement holds only while the ports are still contained from the reset.
+     - ``trigger``, ``reset_core``
