@@ -299,7 +299,8 @@ lowest setting the plan allows: about 70,000 synthesized cells and
 =========================================== ========
 class                                       cells
 =========================================== ========
-synthesized cells kept                      67,882
+synthesized standard cells kept             67,870
+SRAM macros                                 12
 logic cones rebuilt by setup repair         1,003
 setup buffers                               3,820
 hold buffers on functional paths            2,945
@@ -313,7 +314,9 @@ design-rule buffers                         69
 total                                       80,999
 =========================================== ========
 
-Synthesis gave 69,544 cells, so layout adds 16%. Run 006 added 29%
+Sign-off counts standard cells only, so its figure is 80,987 placed and
+69,532 synthesized, the twelve macros less. Synthesis gave 69,544 cells
+with the macros, so layout adds 16%. Run 006 added 29%
 (87,896 from 68,360), of which 12,753 were hold buffers. The hold repair
 then kept 20 ps in hand at every end, which the short paths into the SRAMs
 need, and 7,715 of its buffers fed only scan inputs. The flow now keeps the
@@ -429,3 +432,55 @@ e515a3d   reset synchronizer: one load on stage 1, bypass as      crossings chec
 e226b39   macro clocks gated by their enables                     power and IR reports, run 007
 e226b39   UR walk reads freed entries in range                    synthesis warning, equivalence job
 ========= ======================================================= ===========================================
+
+Release 1.1: software trigger ECO
+---------------------------------
+
+Release 1.1 adds register ``TRIGGER`` (``doc/interface.rst``, Software
+trigger) as a functional ECO on the routed database of release 1.0. The RTL
+and scripts of 1.0 stay as they are, so ``make`` still rebuilds the 1.0
+layout exactly. The change to the RTL, testbench and interface document is
+``eco/trigger.patch``, which ``make eco-source`` applies to a copy in
+``build/eco/src``. That copy is the design of release 1.1.
+
+The write bit of a port is ORed into the port's trigger register, so the
+change alters the next state of two groups of registers only, as listed in
+``eco/trigger.regs``:
+
+* ``u_contain.trigger``, which now also loads the write bits;
+* ``u_ring.cross_status``, since address 0x07 now answers OK.
+
+No register, port, pin, clock or macro is added. The ECO runs in three
+stages of its own, in ``build/dpc_eco``:
+
+1. Synthesis of the patched RTL, with the same script and settings as 1.0.
+   ``scripts/eco_cone.py`` takes from its netlist the input cones of the
+   listed registers, back to register outputs, kept cells and input ports.
+   Buffers of synthesis are left out, since the layout sizes the new nets.
+2. ``flow/eco_patch.tcl`` opens the final database of 1.0, adds the cones,
+   connects them to the listed registers and sweeps the cells that fed only
+   the old inputs. It then places the new cells with every other cell
+   locked and routes only the nets whose pins changed, followed by fill.
+3. Sign-off's slack run gives the parasitics of the patched layout, and
+   ``flow/eco_repair.tcl`` repairs on them as 1.0 did. It repairs hold only
+   where an end misses the 5 ps margin, since the tool otherwise pads
+   narrowly met ends all over the block.
+
+The ECO has its own sign-off configuration, ``signoff/dpc_eco_trigger.toml``.
+It includes the same locked limits and settings, points at the patched
+design and its netlist, and holds the layout to the final database of 1.0
+by a ``[frozen]`` table (ports, pins, pin order, outline, clock tree and
+placement). The swept cells are listed there by name.
+
+The targets follow from the size of the patch. Synthesis gives the changed
+cones 80 cells: a decoder of the address and write strobe shared by all
+bits, one AND-OR cell for each trigger bit, and the status cone, which
+decodes every listed address. We allow:
+
+* at most 160 cells added, which is the 80 cells of the cones and one
+  repair buffer for each;
+* at most 1,200 nets rerouted, which is 15 for each cell of the cones. A new
+  cell connects to two or three nets, and the router also reroutes the
+  neighbouring wires that cross its site and its pin access. We allow about
+  a dozen of those for each new cell. This allowance is an estimate, not a
+  measured wiring density.
