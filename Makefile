@@ -147,8 +147,14 @@ $(RESULTS)/final.gds: $(RESULTS)/final.odb scripts/merge_gds.py
 	    --gds $(CELL_GDS) --allow-empty 'fake.*' > $(RESULTS)/gds.log 2>&1 || { tail -5 $(RESULTS)/gds.log; exit 1; }
 	@tail -1 $(RESULTS)/gds.log
 
+# ECO OF RELEASE 1.1
+
+include eco/eco.mk
+
 # HAND-OFF VIEWS
 
+# The views are made from the final layout of VIEW_RESULTS, release 1.0 unless the ECO names its own.
+VIEW_RESULTS ?= $(RESULTS)
 export VIEWS := $(BUILD)/views
 VIEW_WORK := $(VIEWS)/work
 VIEW_CORNERS := SS TT FF
@@ -174,43 +180,43 @@ $(VIEW_WORK)/dpc_model.sdc: $(SDC)
 	@mkdir -p $(dir $@)
 	grep -v '^set_driving_cell' $< > $@
 
-$(VIEWS)/dpc_%.lib $(VIEWS)/dpc_%.spef: $(RESULTS)/final.odb $(VIEW_WORK)/dpc_model.sdc flow/views.tcl
-	VIEW_CORNER=$* VIEW_LIBS="$(LIB_$*)" VIEW_SDC=$(VIEW_WORK)/dpc_model.sdc DPC_MODE=layout \
+$(VIEWS)/dpc_%.lib $(VIEWS)/dpc_%.spef: $(VIEW_RESULTS)/final.odb $(VIEW_WORK)/dpc_model.sdc flow/views.tcl
+	VIEW_CORNER=$* VIEW_LIBS="$(LIB_$*)" VIEW_SDC=$(VIEW_WORK)/dpc_model.sdc DPC_MODE=layout RESULTS=$(VIEW_RESULTS) \
 	    $(LAYOUT) flow/views.tcl > $(VIEW_WORK)/dpc_$*.log 2>&1 || { tail -20 $(VIEW_WORK)/dpc_$*.log; exit 1; }
 
 # The SS session writes the abstract too.
 $(VIEWS)/dpc.lef: $(VIEWS)/dpc_SS.lib
 	@test -s $@
 
-$(VIEWS)/dpc.gds: $(RESULTS)/final.gds
+$(VIEWS)/dpc.gds: $(VIEW_RESULTS)/final.gds
 	@mkdir -p $(dir $@)
 	cp $< $@
 
-$(VIEWS)/dpc.v: $(RESULTS)/final.odb
+$(VIEWS)/dpc.v: $(VIEW_RESULTS)/final.odb
 	@mkdir -p $(dir $@)
-	cp $(RESULTS)/final.v $@
+	cp $(VIEW_RESULTS)/final.v $@
 
 $(VIEWS)/asap7_7m.lef: $(TECH_LEF)
 	@mkdir -p $(dir $@)
 	cp $< $@
 
 # One SDC a mode, with the reference register and every budget written out.
-$(foreach mode,$(VIEW_MODES),$(VIEWS)/dpc_$(mode).sdc): $(VIEWS)/dpc_%.sdc: $(RESULTS)/final.odb $(SDC) flow/views_sdc.tcl \
+$(foreach mode,$(VIEW_MODES),$(VIEWS)/dpc_$(mode).sdc): $(VIEWS)/dpc_%.sdc: $(VIEW_RESULTS)/final.odb $(SDC) flow/views_sdc.tcl \
         $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/dpc_$(corner).spef)
-	DPC_MODE=$* VIEW_LIBS_SS="$(LIB_SS)" VIEW_LIBS_TT="$(LIB_TT)" VIEW_LIBS_FF="$(LIB_FF)" \
+	RESULTS=$(VIEW_RESULTS) DPC_MODE=$* VIEW_LIBS_SS="$(LIB_SS)" VIEW_LIBS_TT="$(LIB_TT)" VIEW_LIBS_FF="$(LIB_FF)" \
 	    $(LAYOUT) flow/views_sdc.tcl > $(VIEW_WORK)/dpc_$*_sdc.log 2>&1 || { tail -20 $(VIEW_WORK)/dpc_$*_sdc.log; exit 1; }
 
-$(VIEWS)/dpc.png: $(RESULTS)/final.odb scripts/picture.tcl
+$(VIEWS)/dpc.png: $(VIEW_RESULTS)/final.odb scripts/picture.tcl
 	@mkdir -p $(VIEW_WORK)
-	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(RESULTS)/final.def PICTURE=$@ \
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(VIEW_RESULTS)/final.def PICTURE=$@ \
 	    openroad -no_splash -exit scripts/picture.tcl > $(VIEW_WORK)/picture.log 2>&1 || { tail -5 $(VIEW_WORK)/picture.log; exit 1; }
 
 # MODEL COMPARISON
 
-$(VIEW_WORK)/timing_%.txt: $(RESULTS)/final.odb $(VIEW_WORK)/dpc_model.sdc flow/views_timing.tcl
+$(VIEW_WORK)/timing_%.txt: $(VIEW_RESULTS)/final.odb $(VIEW_WORK)/dpc_model.sdc flow/views_timing.tcl
 	@test -f $(subst CORNER,$*,$(DESIGN_SPEF)) || { echo "no parasitics $(subst CORNER,$*,$(DESIGN_SPEF)) to time the design"; exit 1; }
 	VIEW_CORNER=$* VIEW_LIBS="$(LIB_$*)" VIEW_SDC=$(VIEW_WORK)/dpc_model.sdc DPC_MODE=layout DESIGN_SPEF=$(DESIGN_SPEF) \
-	    VIEW_TIMING=$@ $(LAYOUT) flow/views_timing.tcl > $(VIEW_WORK)/timing_$*.log 2>&1 \
+	    VIEW_TIMING=$@ RESULTS=$(VIEW_RESULTS) $(LAYOUT) flow/views_timing.tcl > $(VIEW_WORK)/timing_$*.log 2>&1 \
 	    || { tail -20 $(VIEW_WORK)/timing_$*.log; exit 1; }
 
 $(VIEWS)/model_compare.rpt: $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/dpc_$(corner).lib $(VIEW_WORK)/timing_$(corner).txt) \
@@ -382,16 +388,31 @@ early: $(RESULTS)/6_repair.odb
 
 # SIGN-OFF, FULL
 
-# From a clean checkout this builds every stage to the GDS, then runs sign-off and our own checks. It takes 20
-# minutes and up to 36 GB at this size, so no other large job should run beside it. Our checks run even where
-# sign-off fails, and the target fails if any of them does.
-signoff: $(RESULTS)/final.gds
+# From a clean checkout this builds release 1.0 to its GDS and the ECO of release 1.1 on it, runs sign-off on both
+# configurations one after the other, then our own checks on both layouts. Each sign-off run takes about 40
+# minutes and up to 36 GB, so no other large job should run beside it. Our checks run even where sign-off fails,
+# and the target fails if any of them does, unless it is listed by name in signoff/pending, where it counts as open.
+SIGNOFF_CHECKS := check-clock-routed check-floorplan check-straps check-vt-final tech-check scan-flush-final xcheck-final
+SIGNOFF_ECO_CHECKS := eco-check-clock eco-check-vt eco-tech-check eco-scan-flush eco-xcheck equivalence-eco
+
+signoff: $(RESULTS)/final.gds $(ECO_RESULTS)/final.gds
 	@mkdir -p $(BUILD)/signoff
 	signoff run signoff/dpc.toml -j 4 --out $(BUILD)/signoff/full > $(BUILD)/signoff/full.log 2>&1; \
 	    echo $$? > $(BUILD)/signoff/full.status
 	@tail -1 $(BUILD)/signoff/full.log
-	$(MAKE) --no-print-directory check-clock-routed check-floorplan check-straps check-vt-final tech-check
-	@test "$$(cat $(BUILD)/signoff/full.status)" = 0
+	signoff run $(ECO_CONFIG) -j 4 --out $(ECO_SIGNOFF) > $(ECO_SIGNOFF).log 2>&1; echo $$? > $(ECO_SIGNOFF).status
+	@tail -1 $(ECO_SIGNOFF).log
+	@failed=0; \
+	for step in $(SIGNOFF_CHECKS) $(SIGNOFF_ECO_CHECKS); do \
+	    listed=$$(test -f signoff/pending && awk -v key=$$step '$$1 == key' signoff/pending); \
+	    if $(MAKE) --no-print-directory $$step > $(BUILD)/signoff/$$step.log 2>&1; then \
+	        if [ -n "$$listed" ]; then failed=1; result="FAILED: passes but is listed in signoff/pending"; else result=passed; fi; \
+	    elif [ -n "$$listed" ]; then result="open, listed in signoff/pending"; \
+	    else failed=1; result=FAILED; fi; \
+	    echo "=== $$step $$result ($(BUILD)/signoff/$$step.log)"; \
+	done; \
+	test $$failed = 0
+	@test "$$(cat $(BUILD)/signoff/full.status)" = 0 && test "$$(cat $(ECO_SIGNOFF).status)" = 0
 
 clean:
 	rm -rf $(RESULTS) $(BUILD)/tech $(BUILD)/signoff

@@ -32,7 +32,7 @@ check-place-selftest: $(RESULTS)/5_place.odb
 	    || { echo "placed design check failed for another reason"; tail -5 $(RESULTS)/5_check_selftest.log; exit 1; }
 	@echo "placed design check self-test passed: the unmatched constraint was refused"
 
-CI_STEPS := tech-check-selftest tech-check function place check-place check-place-selftest check-floorplan check-straps \
+CI_STEPS := tech-check-selftest tech-check function function-eco place check-place check-place-selftest check-floorplan check-straps \
     check-vt exceptions exceptions-selftest xcheck scan-flush scan-flush-selftest equivalence equivalence-selftest early
 
 # Every step runs even after a failure, so one landing shows all that is broken. A step whose name is a key of
