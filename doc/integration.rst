@@ -300,3 +300,36 @@ tracks are made for M1 to M7 only. The kit declares ``Pad`` as a routing
 layer after M9, reached only by V9 from M9. Once V9 and M9 are gone no via
 reaches it, and left in it would stand as an unconnected top routing layer
 above M7, so the script drops it too.
+
+Release 1.1
+-----------
+
+Release 1.1 adds register ``TRIGGER`` (word address 0x07, see the Software
+trigger section of the interface specification) as a functional ECO on the
+layout of release 1.0. The interface text of 1.1 is the copy that
+``make eco-source`` writes to ``build/eco/src/doc/interface.rst``. Its
+views are built by ``make views-eco`` into ``build/views_eco`` and replace
+those of 1.0. Figures marked (010) come from run 010
+(``runs/010-eco-trigger.rst``).
+
+Nothing changes at the pins. The outline, pin shapes, pin order, supply
+pins, straps and clock tree are those of 1.0, which the ECO's ``[frozen]``
+check holds (010). The abstract LEF has the same pins, and the Liberty
+models have the same pins and arcs.
+
+In timing, only ``port_contain`` moves. The ECO replaced its path to the
+trigger registers, and the hold buffers on the old path went with it. The
+model's setup and hold times of the group, largest over the 16 pins (010):
+
+====== =========================== ===========================
+corner setup time, 1.0 / 1.1       hold time, 1.0 / 1.1
+====== =========================== ===========================
+SS     -118.3 / +53.3 ps           196.4 / 117.2 ps
+TT     -101.2 / +15.7 ps           160.2 / 95.5 ps
+FF     -92.0 / -5.8 ps             142.2 / 90.0 ps
+====== =========================== ===========================
+
+Both stay within the port budget of the specification (input delay up to
+0.61 ns), and sign-off's slack check passes with it (010). Every other port
+group moved by 3.0 ps or less. Inside the block, setup at SS is +54.8 ps
+and hold at FF +6.0 ps (010), against +56.7 and +7.5 ps in 1.0.
