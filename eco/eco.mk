@@ -132,3 +132,12 @@ eco-xcheck: $(ECO_RESULTS)/final.odb
 function-eco: $(ECO_DESIGN)
 	signoff run $(ECO_CONFIG) --only lock,design,bench,coverage,mutants -j 4 --out $(BUILD)/signoff/function_eco
 equivalence-eco-selftest: $(ECO_RESULTS)/final.odb
+
+# PICTURE
+
+# runs/010-eco.png: where the patch added and removed cells, and the registers whose inputs it changed.
+.PHONY: eco-picture
+eco-picture: $(ECO_RESULTS)/final.odb scripts/eco_picture.py
+	QT_QPA_PLATFORM=offscreen $(PYTHON_KLAYOUT) scripts/eco_picture.py $(BUILD)/eco.png $(RESULTS)/final.def \
+	    $(ECO_RESULTS)/final.def eco_trigger_ $(MACRO_LEFS)
+	cp $(BUILD)/eco.png runs/010-eco.png

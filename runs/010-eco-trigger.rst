@@ -75,12 +75,23 @@ wire length                 650,230 um     656,210 um
 DRC markers                 0              0
 =========================== ============== ==============
 
+``runs/010-eco.png`` (``make eco-picture``) shows where the patch put its
+cells. The trigger registers sit at the north edge beside the
+``port_contain`` pins, and the ring registers that feed the decoder at the
+south. Each new cell was placed at the mean place of the cells on its
+nets, so most of the cone, the 16 AND-OR cells of the trigger bits
+included, landed in the southern half. Each ``port_contain`` bit now runs
+south and back north. A placement by the loads of each cell would have
+kept those cells beside the trigger registers and left one decoder net to
+cross the die. This was seen only after run 011 had started, so it was not
+changed.
+
+.. image:: 010-eco.png
+
 The worst hold end is the same in both, ``st0_req_desc[6]``, away from the
 patch. Its 1.5 ps come from rerouted neighbours. The worst setup at FF is
 now the new ``port_contain[0]`` to ``u_contain.trigger[0]`` path, which
-has 292.5 ps in hand. The new cells sit at the mean place of their pins,
-between the ring registers in the south and the trigger registers in the
-north, so the pin path is longer than the old one.
+has 292.5 ps in hand.
 
 At the pins, the timing models of ``make views-eco`` differ from those of
 1.0 only on ``port_contain``, whose setup time at SS rose from -118.3 to

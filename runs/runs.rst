@@ -11,8 +11,12 @@ run stage reached                   WNS           TNS hold  overflow DRC      ce
 007 reset fix, hold margins         +64.5         0   +8.2  0        1 (deck) 81,179 10,702 um² of cells, 60.8%
 008 grid, macro clock gates, DRC    +56.7         0   +7.5  0        0        80,987 10,631 um² of cells, 60.5%
 009 release 1.0, clean checkout     +56.7         0   +7.5  0        0        80,987 10,631 um² of cells, 60.5%
+010 ECO of release 1.1 (TRIGGER)    +54.8         0   +6.0  0        0        81,014 10,633 um² of cells, 60.5%
+011 release 1.1, clean checkout     +54.8         0   +6.0  0        0        81,014 10,633 um² of cells, 60.5%
 === =============================== ============= === ===== ======== ======== ====== ==========================
 
 DRC counts the router's violations; 4 (deck) are the sign-off deck's markers.
-``runs/signoff.csv`` holds the figures of run 008, written by ``signoff run --record``. Run 008 is
-the first SIGNOFF PASS; run 009 repeated it from a clean checkout and passed ``--release``.
+``runs/signoff.csv`` holds the figures of run 008 for ``dpc`` and of run 010 for ``dpc-eco_trigger``,
+written by ``signoff run --record``. Run 008 is the first SIGNOFF PASS; run 009 repeated it from a clean
+checkout and passed ``--release``. Run 010 is the ECO of release 1.1, and run 011 built both releases from
+a clean checkout and ran sign-off on both.
