@@ -229,10 +229,21 @@ def check_supply_pins(block):
     notes.append("supply pins: " + ", ".join(f"{n} {l} {c}" for (n, l), c in sorted(counts.items())))
 
 
+# The feed points may stand in a file that the configuration includes.
+def read_sources(config):
+    with open(config, "rb") as handle:
+        settings = tomllib.load(handle)
+    sources = dict(settings.get("power", {}).get("sources", {}))
+    included = settings.get("include", [])
+    for path in [included] if isinstance(included, str) else included:
+        for net, points in read_sources(path).items():
+            sources.setdefault(net, []).extend(points)
+    return sources
+
+
 def check_power_sources(block, config):
     """The sign-off feed points are exactly the supply pins, so the IR run is fed where the switch reaches the block."""
-    with open(config, "rb") as handle:
-        sources = tomllib.load(handle).get("power", {}).get("sources", {})
+    sources = read_sources(config)
     unit = block.getDefUnits()
     for bterm in block.getBTerms():
         if bterm.getSigType() not in ("POWER", "GROUND"):
