@@ -185,19 +185,19 @@ carries out the ``TRIGGER`` write.
      - high
      - The recovery conditions of p first hold in the cycle that begins at edge W. The recovery section holds the recovery, but the table row "write at the edge at which a recovery takes effect" could be read as that same edge and promised a fall and a new containment.
      - The row names the edge at which ``port_block[p]`` falls; a separate statement covers the write at the edge that begins the recovery cycle (recovery deferred one cycle).
-     - ``trigger``
+     - ``ring,trigger``
    * - TR-2
      - high
      - "The bound is 4 cycles" let ``port_block[p]`` rise at W + 4, where a ``CONTAINED`` read carried out at W + 4 would still read the bit clear, against the read-order row.
      - ``port_block[p]`` rises exactly at W + 1 for a write; the read-order row states the 4-cycle spacing of accesses that it rests on.
-     - ``trigger``
+     - ``ring,trigger``
    * - TR-3
      - medium
      - The row for an already contained port said "nothing else changes" though a pending recovery is deferred, and "first rise" was unclear after a recovery and a second containment.
      - The row points to the deferral, and times count from the rise that began the current containment.
-     - ``trigger``
+     - ``ring,trigger``
    * - TR-4
      - medium
      - The core reset text did not fix the edge of the first access after the reset, and "or later" was wrong once a port had been recovered.
      - The first waiting access is carried out at R + 2 for a release at edge R; the statement holds only while the ports are still contained from the reset.
-     - ``trigger``, ``reset_core``
+     - ``ring,trigger``, ``reset_core``
