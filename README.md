@@ -27,7 +27,7 @@ SRAM power that the specification gives and are estimates.
 | release | commit | sign-off run | what changed |
 |---|---|---|---|
 | 1.0 | 87b5d9d (layout), 3a5c9f1 (documents) | runs/008, runs/009 (clean checkout, also `--release`) | first release |
-| 1.1 | 37ab33f (layout; later commits change documents, the ECO picture and the README only) | runs/010, runs/011 (clean checkout, both configurations) | register `TRIGGER` by functional ECO (`eco/trigger.patch`), 80 cells added, 53 removed, no pin or port change |
+| 1.1 | 37ab33f (layout and sign-off; later commits change documents, the ECO picture and how the floorplan check reads the configuration) | runs/010, runs/011 (clean checkout, both configurations) | register `TRIGGER` by functional ECO (`eco/trigger.patch`), 80 cells added, 53 removed, no pin or port change |
 
 RTL freeze: the RTL of commit e2cea79 is frozen. The three changes since
 then are listed with their reasons in `doc/plan.rst` (RTL freeze). The RTL
@@ -44,17 +44,17 @@ clean checkout.
 |---|---|---|---|
 | core clock at SS, 5% OCV, 30 ps setup uncertainty | setup slack >= 0 | +56.7 ps at SS (+230 TT, +305 FF), TNS 0 | +54.8 ps at SS (+231 TT, +293 FF), TNS 0 |
 | hold at every corner, 8 ps uncertainty | hold slack >= 0 | +7.5 ps at FF, +11.9 TT, +18.2 SS | +6.0 ps at FF, +11.4 TT, +16.6 SS |
-| clock insertion delay on `clk` | at most 350 ps | 229.9 to 289.9 ps at SS | clock tree unchanged (frozen check) |
-| clock skew on `clk` | at most 80 ps | 60.0 ps at SS, 44.7 ps at FF | clock tree unchanged (frozen check) |
+| clock insertion delay on `clk` | at most 350 ps | 229.9 to 289.9 ps at SS | 230.7 to 290.5 ps at SS, tree unchanged (frozen check, runs/011) |
+| clock skew on `clk` | at most 80 ps | 60.0 ps at SS, 44.7 ps at FF | 59.8 ps at SS, 44.5 ps at FF (runs/011) |
 | port budgets, driver, load, derates | as specified | sdc, constrained, exceptions and clocks checks pass | the same checks pass |
 | timing exceptions in mode func | none over a timed functional path | 83 excepted endpoints, all at the synchronizers, crossings and scan ports (`make exceptions`, runs/007) | constraints unchanged; 20,424 excepted endpoints in sign-off, as in 1.0 |
 | outline | die at most 25,400 um² | 130.464 x 194.400 um, 25,362 um² | unchanged (frozen check) |
 | layers | M1 to M7 only, nothing above M7 in the GDS | technology and GDS checks pass; LVS passes | LVS passes |
 | grid straps | at most 30% of M6 and M7 tracks | M6 29.7%, M7 29.9% (M3 10.4%, M4 29.6%) | grid unchanged |
-| Vt mix | SLVT at most 32% of cells | 1.6% SLVT | see runs/011 |
+| Vt mix | SLVT at most 32% of cells | 1.6% SLVT | 1.6% SLVT (runs/011) |
 | static IR drop per rail, fed at the edges | at most 3% | 2.06% VDD, 1.98% VSS (estimate) | 2.06% VDD, 1.98% VSS (estimate) |
 | DRC | no marker | 0 markers in the checked windows | 0 markers in the checked windows |
-| equivalence, own step | proved | RTL = synthesis = placed netlist, 33 s | patched RTL = its synthesis = ECO netlist, 45 s |
+| equivalence, own step | proved | RTL = synthesis = placed netlist, 33 s | patched RTL = its synthesis = ECO netlist, 36 s (runs/011) |
 | ECO size | at most 160 cells added, 1,200 nets rerouted (`doc/plan.rst`) | n/a | 80 cells added, 53 removed, 0 moved, 940 nets rerouted |
 | request and release rate per station | 100% | 100% and 100% | 100% and 100% |
 | block of a triggered port | within 4 cycles | 2 cycles (bench `test=contain`) | 2 cycles from the pin, 1 cycle from the `TRIGGER` write (bench `test=ring,trigger`) |
@@ -65,7 +65,7 @@ clean checkout.
 | mutants | 85% of all, 70% of control | 28 of 30, 17 of 20 | 27 of 30, 17 of 20 |
 | power, workload window | none | 67.4 mW | 67.4 mW |
 | four-state reset check, routed netlist | no control output unknown after reset | fails: `cpl_valid` unknown from cycle 382 (open) | fails the same way (open) |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks; from a clean checkout 29 checks, also with `--release` | SIGNOFF PASS from a clean `make signoff` (runs/011) |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks; from a clean checkout 29 checks, also with `--release` | SIGNOFF PASS, 29 checks, from the same clean `make signoff` that passed 1.0 again (runs/011) |
 
 ## Using it
 
