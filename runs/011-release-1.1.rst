@@ -63,5 +63,11 @@ power, workload              67.42 mW           67.43 mW
 equivalence, own step        33 s               36 s (20 s and 16 s)
 ============================ ================== ==================
 
+After run 011, ``signoff run signoff/dpc_eco_trigger.toml --release -j 4``
+in the work tree, on the layout of run 010, held the release bars in 39 min,
+with the lock check comparing the locked limits::
+
+  SIGNOFF PASS dpc-eco_trigger: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
 Not run here: ``make views`` and ``make views-eco`` (run 010 built the 1.1
-views in the work tree), and ``--release`` on the 1.1 configuration.
+views in the work tree).

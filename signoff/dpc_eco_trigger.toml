@@ -22,7 +22,7 @@ except = ["_071404_", "_071440_", "_071441_", "_071442_", "_090951_", "_090952_"
 reason = "the patch replaces the input cones of u_contain.trigger and u_ring.cross_status, and the cells that fed only the old cones are swept"
 
 # TARGETS OF THE ECO
-# Derived in runs/010 from the 80 cells that synthesis gives the changed cones.
+# Derived in doc/plan.rst (Release 1.1) from the 80 cells that synthesis gives the changed cones.
 
 [[goal]]
 figure = "cells_added"

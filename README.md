@@ -65,7 +65,7 @@ clean checkout.
 | mutants | 85% of all, 70% of control | 28 of 30, 17 of 20 | 27 of 30, 17 of 20 |
 | power, workload window | none | 67.4 mW | 67.4 mW |
 | four-state reset check, routed netlist | no control output unknown after reset | fails: `cpl_valid` unknown from cycle 382 (open) | fails the same way (open) |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks; from a clean checkout 29 checks, also with `--release` | SIGNOFF PASS, 29 checks, from the same clean `make signoff` that passed 1.0 again (runs/011) |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks; from a clean checkout 29 checks, also with `--release` | SIGNOFF PASS, 29 checks, from the same clean `make signoff` that passed 1.0 again; 30 checks with `--release` (runs/011) |
 
 ## Using it
 
