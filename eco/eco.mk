@@ -85,7 +85,7 @@ $(ECO_RESULTS)/final.gds: $(ECO_RESULTS)/final.odb scripts/merge_gds.py
 eco-patch: $(ECO_RESULTS)/1_patch.odb
 eco-trigger: $(ECO_RESULTS)/final.gds
 
-# The equivalence step of the ECO comes with the tool commands (tools/eqcheck.mk).
+# The equivalence step of the ECO comes with the tool commands in tools/.
 equivalence-eco: $(ECO_RESULTS)/final.odb
 
 # The cells that the patch stage swept, as the [frozen] table of the ECO's sign-off configuration lists them
