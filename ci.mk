@@ -3,7 +3,9 @@
 
 .PHONY: ci function check-place check-place-selftest
 
-# Function checks of the sign-off command: locked limits, design description, testbench, mutants.
+# Function checks of the sign-off command: locked limits, design description, testbench, mutants. CI runs them on
+# the RTL of release 1.1 (function-eco), which ships; with those of 1.0 too it took 24 min against the 20 minute
+# aim, so the frozen RTL's function checks run in make signoff only.
 function:
 	signoff run signoff/dpc.toml --only lock,design,bench,coverage,mutants -j 4 --out $(BUILD)/signoff/function
 
@@ -32,7 +34,7 @@ check-place-selftest: $(RESULTS)/5_place.odb
 	    || { echo "placed design check failed for another reason"; tail -5 $(RESULTS)/5_check_selftest.log; exit 1; }
 	@echo "placed design check self-test passed: the unmatched constraint was refused"
 
-CI_STEPS := tech-check-selftest tech-check function function-eco place check-place check-place-selftest check-floorplan check-straps \
+CI_STEPS := tech-check-selftest tech-check function-eco place check-place check-place-selftest check-floorplan check-straps \
     check-vt exceptions exceptions-selftest xcheck scan-flush scan-flush-selftest equivalence equivalence-selftest early
 
 # Every step runs even after a failure, so one landing shows all that is broken. A step whose name is a key of

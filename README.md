@@ -79,7 +79,7 @@ checks pass.
 
 | command | what it does |
 |---|---|
-| `make ci` | function sign-off checks (lock, design, bench, coverage, mutants) on the RTL of 1.0 and on the patched RTL of 1.1, synthesis, flow through placement with its checks, equivalence of the placed netlist, early sign-off, floorplan, strap and Vt checks, the four-state reset check on the RTL and the scan flush |
+| `make ci` | function sign-off checks (lock, design, bench, coverage, mutants) on the patched RTL of 1.1 (those of the frozen 1.0 RTL run in `make signoff`), synthesis, flow through placement with its checks, equivalence of the placed netlist, early sign-off, floorplan, strap and Vt checks, the four-state reset check on the RTL and the scan flush |
 | `make place` | synthesis to placed and repaired database in `build/dpc/` |
 | `make eco-trigger` | the ECO of release 1.1 on the final layout of 1.0, to its GDS in `build/dpc_eco/` |
 | `make signoff` | both layouts to GDS, the full sign-off run on both configurations, and our own checks on both |
