@@ -36,9 +36,11 @@ of release 1.1 is that RTL with `eco/trigger.patch` applied, which
 
 ## Targets and results
 
-Figures of release 1.0 come from run 008, which run 009 matched exactly.
-Figures of release 1.1 come from run 010, and run 011 repeated them from a
-clean checkout.
+Figures of release 1.0 come from run 008 (commit df7296a), which run 009
+matched exactly. Figures of release 1.1 come from run 010 in the work tree
+(layout of commit fa00e37, testbench of commit 674f1cf), and run 011
+repeated every recorded figure from a clean checkout of commit 37ab33f.
+Where a cell names another run, the figure comes from that run.
 
 | target | limit | 1.0 (runs/008) | 1.1 (runs/010) |
 |---|---|---|---|
@@ -64,7 +66,7 @@ clean checkout.
 | coverage | 90% of lines and branches | 99.26% lines, 98.9% branches | 99.26% lines, 98.9% branches |
 | mutants | 85% of all, 70% of control | 28 of 30, 17 of 20 | 27 of 30, 17 of 20 |
 | power, workload window | none | 67.4 mW | 67.4 mW |
-| four-state reset check, routed netlist | no control output unknown after reset | fails: `cpl_valid` unknown from cycle 382 (open) | fails the same way (open) |
+| four-state reset check, routed netlist | no control output unknown after reset | fails: `cpl_valid` unknown from cycle 382 (open; runs/011, commit 37ab33f) | fails the same way (open; runs/010, runs/011) |
 | sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks; from a clean checkout 29 checks, also with `--release` | SIGNOFF PASS, 29 checks, from the same clean `make signoff` that passed 1.0 again; 30 checks with `--release` (runs/011) |
 
 ## Using it
