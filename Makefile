@@ -393,7 +393,8 @@ early: $(RESULTS)/6_repair.odb
 # minutes and up to 36 GB, so no other large job should run beside it. Our checks run even where sign-off fails,
 # and the target fails if any of them does, unless it is listed by name in signoff/pending, where it counts as open.
 SIGNOFF_CHECKS := check-clock-routed check-floorplan check-straps check-vt-final tech-check scan-flush-final xcheck-final
-SIGNOFF_ECO_CHECKS := eco-check-clock eco-check-vt eco-tech-check eco-scan-flush eco-xcheck equivalence-eco
+SIGNOFF_ECO_CHECKS := eco-check-clock eco-check-vt eco-tech-check eco-scan-flush eco-xcheck equivalence-eco \
+    eco-rewire-selftest
 
 signoff: $(RESULTS)/final.gds $(ECO_RESULTS)/final.gds
 	@mkdir -p $(BUILD)/signoff

@@ -1,8 +1,10 @@
 # ECO OF RELEASE 1.1: SOFTWARE TRIGGER
 # Included by the Makefile. The sources of release 1.0 stay as they are; the change is a patch applied to a copy.
 
-ECO_PATCH := eco/trigger.patch
+# The patches apply in this order: the software trigger, then the free lists' clock-gate enables.
+ECO_PATCHES := eco/trigger.patch eco/purge_gate.patch
 ECO_REGISTERS := eco/trigger.regs
+ECO_REWIRE := eco/purge_gate.rewire
 ECO_COPIED := rtl tb tests design.json doc/interface.rst
 ECO_SOURCE := $(BUILD)/eco/src
 ECO_DESIGN := $(BUILD)/eco/design.json
@@ -17,12 +19,12 @@ ECO_CONFIG := signoff/dpc_eco_trigger.toml
 eco-source: $(ECO_DESIGN)
 
 $(STAMPS)/eco_source.sha: FORCE
-	$(call stamp,eco_source,$(ECO_PATCH) scripts/eco_design.py $$(find $(ECO_COPIED) -type f | sort))
+	$(call stamp,eco_source,$(ECO_PATCHES) scripts/eco_design.py $$(find $(ECO_COPIED) -type f | sort))
 
 $(ECO_DESIGN): $(STAMPS)/eco_source.sha
 	rm -rf $(ECO_SOURCE) && mkdir -p $(ECO_SOURCE)
 	cp -r --parents $(ECO_COPIED) $(ECO_SOURCE)/
-	patch -p1 --quiet --no-backup-if-mismatch -d $(ECO_SOURCE) < $(ECO_PATCH)
+	for patch in $(ECO_PATCHES); do patch -p1 --quiet --no-backup-if-mismatch -d $(ECO_SOURCE) < $$patch || exit 1; done
 	python3 scripts/eco_design.py $(ECO_SOURCE)/design.json > $@
 
 # SYNTHESIS OF THE PATCHED RTL
@@ -45,17 +47,36 @@ $(ECO_RESULTS)/eco_cells.tcl: $(ECO_NETLIST) $(ECO_REGISTERS) scripts/eco_cone.p
 	python3 scripts/eco_cone.py $(ECO_NETLIST) $(ECO_REGISTERS) --prefix eco_trigger -o $@ > $(ECO_RESULTS)/eco_cone.log
 	@head -1 $(ECO_RESULTS)/eco_cone.log
 
+# The clock-gate change moves loads of two registers' outputs in the routed netlist of release 1.0 onto one new
+# gate a station; the script finds the loads that reach only the free lists' enables.
+$(ECO_RESULTS)/eco_rewire.tcl: $(RESULTS)/final.odb $(ECO_REWIRE) scripts/eco_rewire.py scripts/eco_cone.py
+	@mkdir -p $(dir $@)
+	python3 scripts/eco_rewire.py $(RESULTS)/final.v $(ECO_REWIRE) --prefix eco_gate -o $@ > $(ECO_RESULTS)/eco_rewire.log
+	@tail -1 $(ECO_RESULTS)/eco_rewire.log
+
+# The rewiring must refuse a clock gate whose enable shares its logic with other ends: the log's own gate, whose
+# purge term is a gate that also feeds the claim logic.
+.PHONY: eco-rewire-selftest
+eco-rewire-selftest: $(RESULTS)/final.odb scripts/eco_rewire.py
+	@mkdir -p $(ECO_RESULTS)/selftest
+	printf '%s  %s  %s\n' 'g_station[0].u_station.check_valid[2]' 'g_station[0].u_station.check_live' \
+	    'g_station[0].u_station.u_log_gate.u_icg' > $(ECO_RESULTS)/selftest/shared.rewire
+	! python3 scripts/eco_rewire.py $(RESULTS)/final.v $(ECO_RESULTS)/selftest/shared.rewire \
+	    -o $(ECO_RESULTS)/selftest/shared.tcl 2> $(ECO_RESULTS)/selftest/shared.log
+	grep "can't be rewired alone" $(ECO_RESULTS)/selftest/shared.log
+
 # LAYOUT OF THE ECO
 
 # The patch stage starts from the final database of release 1.0. It adds the cones, sweeps the logic that they
 # replace, places the new cells with all others locked and routes the nets whose pins changed.
 ECO_STAGE_FILES := flow/libraries.tcl flow/open.tcl tech/rc.tcl $(SDC) $(FLOW_HOOKS)
 
-$(STAMPS)/eco_patch.sha: FORCE $(ECO_RESULTS)/eco_cells.tcl | $(RESULTS)/final.odb
-	$(call stamp,eco_patch,$(RESULTS)/final.odb $(ECO_RESULTS)/eco_cells.tcl flow/eco_patch.tcl $(ECO_STAGE_FILES))
+$(STAMPS)/eco_patch.sha: FORCE $(ECO_RESULTS)/eco_cells.tcl $(ECO_RESULTS)/eco_rewire.tcl | $(RESULTS)/final.odb
+	$(call stamp,eco_patch,$(RESULTS)/final.odb $(ECO_RESULTS)/eco_cells.tcl $(ECO_RESULTS)/eco_rewire.tcl \
+	    flow/eco_patch.tcl $(ECO_STAGE_FILES))
 
 $(ECO_RESULTS)/1_patch.odb: $(STAMPS)/eco_patch.sha | $(RESULTS)/final.odb
-	RESULTS=$(ECO_RESULTS) STAGE_INPUT=../$(notdir $(RESULTS))/final.odb ECO_CELLS=$(ECO_RESULTS)/eco_cells.tcl \
+	RESULTS=$(ECO_RESULTS) STAGE_INPUT=../$(notdir $(RESULTS))/final.odb ECO_CELLS="$(ECO_RESULTS)/eco_cells.tcl $(ECO_RESULTS)/eco_rewire.tcl" \
 	    $(LAYOUT) flow/eco_patch.tcl > $(ECO_RESULTS)/1_patch.log 2>&1 || { tail -30 $(ECO_RESULTS)/1_patch.log; exit 1; }
 	@grep -E '^(ECO (cells|nets)|ROUTE|TIMING)' $(ECO_RESULTS)/1_patch.log
 
@@ -135,9 +156,10 @@ equivalence-eco-selftest: $(ECO_RESULTS)/final.odb
 
 # PICTURE
 
-# runs/010-eco.png: where the patch added and removed cells, and the registers whose inputs it changed.
+# runs/012-eco.png: where the patch added and removed cells (the trigger cones and the clock-gate enable gates
+# apart), and the registers whose inputs it changed.
 .PHONY: eco-picture
 eco-picture: $(ECO_RESULTS)/final.odb scripts/eco_picture.py
 	QT_QPA_PLATFORM=offscreen $(PYTHON_KLAYOUT) scripts/eco_picture.py $(BUILD)/eco.png $(RESULTS)/final.def \
-	    $(ECO_RESULTS)/final.def eco_trigger_ $(MACRO_LEFS)
-	cp $(BUILD)/eco.png runs/010-eco.png
+	    $(ECO_RESULTS)/final.def eco_trigger_,eco_gate_ $(MACRO_LEFS)
+	cp $(BUILD)/eco.png runs/012-eco.png

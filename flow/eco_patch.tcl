@@ -3,8 +3,21 @@ source flow/open.tcl
 set block [ord::get_db_block]
 set db [ord::get_db]
 
-# The cones of the changed registers, as synthesis built them from the patched RTL
-source $::env(ECO_CELLS)
+# The cones of the changed registers, as synthesis built them from the patched RTL, and the gates whose outputs
+# take over loads found in the routed netlist. Each file sets eco_cells and eco_targets.
+# A file may also set eco_near: cells to be placed beside a named instance.
+set all_cells {}
+set all_targets {}
+set all_near {}
+foreach file $::env(ECO_CELLS) {
+    set eco_near {}
+    source $file
+    set all_cells [concat $all_cells $eco_cells]
+    set all_targets [concat $all_targets $eco_targets]
+    set all_near [concat $all_near $eco_near]
+}
+set eco_cells $all_cells
+set eco_targets $all_targets
 
 # STATE BEFORE THE EDITS
 
@@ -96,7 +109,7 @@ foreach cell $eco_cells inst $new_cells {
     }
 }
 
-# CHANGED REGISTERS
+# CHANGED REGISTERS AND MOVED LOADS
 
 set old_nets {}
 foreach target $eco_targets {
@@ -109,7 +122,7 @@ foreach target $eco_targets {
     lappend old_nets [$iterm getNet]
     $iterm disconnect
     $iterm connect [leaf_net $reference]
-    puts "ECO register $name/$pin"
+    puts "ECO input $name/$pin"
 }
 
 # SWEEP
@@ -175,10 +188,29 @@ while {[llength $work] > 0} {
 
 # PLACEMENT OF THE NEW CELLS
 
-# Each new cell starts at the mean place of the placed cells on its nets, in two rounds so that cells between
-# new cells follow, and is then legalized with every other cell locked.
+# A cell named in eco_near goes beside its anchor, a register on a timed path that a long stub would slow.
+# The trigger cells are not anchored: beside their registers, the input path from port_contain missed hold at
+# FF and the shared decoder's net missed the slew limit (trial before run 012).
+set anchored {}
+foreach near $all_near {
+    lassign $near name anchor_name
+    set inst [$block findInst $name]
+    set anchor [$block findInst $anchor_name]
+    if {$inst eq "NULL" || $anchor eq "NULL" || ![$anchor isPlaced]} {
+        error "ECO: cannot place $name beside $anchor_name"
+    }
+    $inst setLocation {*}[$anchor getLocation]
+    $inst setPlacementStatus PLACED
+    lappend anchored $inst
+}
+
+# Every other new cell starts at the mean place of the placed cells on its nets, in two rounds so that cells
+# between new cells follow. All are then legalized with every other cell locked.
 foreach round {1 2} {
     foreach inst $new_cells {
+        if {[lsearch -exact $anchored $inst] >= 0} {
+            continue
+        }
         set sum_x 0
         set sum_y 0
         set count 0
