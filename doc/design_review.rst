@@ -122,8 +122,9 @@ Sign-off findings
 -----------------
 
 The sign-off runs of the layout gave these findings. Each was traced to its
-cause, and the last column names the check and run that show it closed. All
-hold at SIGNOFF PASS in run 008 (commit df7296a).
+cause, and the last column names the check and run that show it closed.
+SO-1 to SO-7 hold at SIGNOFF PASS in run 008 (commit df7296a). SO-8 is
+closed in release 1.1 only.
 
 .. list-table::
    :header-rows: 1
@@ -161,6 +162,10 @@ hold at SIGNOFF PASS in run 008 (commit df7296a).
      - 37,208 excepted endpoints (run 006).
      - Follows from SO-2; every exception listed by endpoint.
      - ``make exceptions``, ``make exceptions-selftest`` (run 007)
+   * - SO-8
+     - The four-state reset check on the routed netlists of 1.0 and 1.1 (runs 010, 011): ``cpl_valid`` unknown from cycle 382. A purge pass reads a log slot never written; its unknown destination reached all 16 free lists' clock-gate enables, whose purge term had no valid bit, and free list 6 clocked an unknown value. In a probe outside the project's checks, the same 1.0 netlist passed with the macro words set to 0, to 1 or to two random fills at the start, so the function did not depend on them in that run.
+     - Release 1.1 only (``eco/purge_gate.patch``): the free lists' purge term is ``check_valid[2] & check_live``. 1.0 is frozen and keeps the miss (``signoff/pending``).
+     - ``eco-xcheck``, ``equivalence-eco`` (run 012)
 
 Software trigger review (release 1.1)
 -------------------------------------

@@ -450,16 +450,39 @@ change alters the next state of two groups of registers only, as listed in
 * ``u_contain.trigger``, which now also loads the write bits;
 * ``u_ring.cross_status``, since address 0x07 now answers OK.
 
-No register, port, pin, clock or macro is added. The ECO runs in three
-stages of its own, in ``build/dpc_eco``:
+No register, port, pin, clock or macro is added.
+
+Release 1.1 also holds a second change, ``eco/purge_gate.patch``, applied
+after the first. A purge pass reads every listed log slot, and a slot that
+was never written reads an unknown record. Its destination field reached the
+clock-gate enables of all 16 free lists, whose term for the purge pass did
+not look at the slot's valid bit. The function is unchanged: only a live
+record can be claimed, so the gate opened for nothing. The four-state reset
+check on the routed netlist, however, saw the unknown enable clock an
+unknown value into free list 6 and then ``cpl_valid`` (finding SO-8 in
+``doc/design_review.rst``). The patch takes the purge term of the free
+lists' enables as ``check_valid[2] & check_live`` of each station; the log's
+own clock gate keeps ``check_valid[2]``.
+
+This change alters no register's next state, so it has no cone to copy.
+``eco/purge_gate.rewire`` names, for each station, the signal register, the
+qualifier register and the clock gates. ``scripts/eco_rewire.py`` follows
+the signal register's output in the routed netlist of 1.0 through buffers
+and inverters to the first gates, keeps those whose whole forward cone ends
+on the listed enables only, and fails unless every listed enable is reached
+through them alone. Those loads move to one new two-input gate a station
+that forms the AND of the two registers. The equivalence step proves the
+result against the patched RTL.
+
+The ECO runs in three stages of its own, in ``build/dpc_eco``:
 
 1. Synthesis of the patched RTL, with the same script and settings as 1.0.
    ``scripts/eco_cone.py`` takes from its netlist the input cones of the
    listed registers, back to register outputs, kept cells and input ports.
    Buffers of synthesis are left out, since the layout sizes the new nets.
-2. ``flow/eco_patch.tcl`` opens the final database of 1.0, adds the cones,
-   connects them to the listed registers and sweeps the cells that fed only
-   the old inputs. It then places the new cells with every other cell
+2. ``flow/eco_patch.tcl`` opens the final database of 1.0, adds the cones
+   and the gates of the rewiring, connects them to the listed registers and
+   moved loads, and sweeps the cells that fed only the old inputs. It then places the new cells with every other cell
    locked and routes only the nets whose pins changed, followed by fill.
 3. Sign-off's slack run gives the parasitics of the patched layout, and
    ``flow/eco_repair.tcl`` repairs on them as 1.0 did. It repairs hold only
@@ -472,8 +495,8 @@ design and its netlist, and holds the layout to the final database of 1.0
 by a ``[frozen]`` table (ports, pins, pin order, outline, clock tree and
 placement). The swept cells are listed there by name.
 
-The targets follow from the size of the patch. Synthesis gives the changed
-cones 80 cells: a decoder of the address and write strobe shared by all
+The targets follow from the size of the patch. The synthesis of the trigger
+patch alone (run 010) gives the changed cones 80 cells: a decoder of the address and write strobe shared by all
 bits, one AND-OR cell for each trigger bit, and the status cone, which
 decodes every listed address. We allow:
 
@@ -484,3 +507,18 @@ decodes every listed address. We allow:
   neighbouring wires that cross its site and its pin access. We allow about
   a dozen of those for each new cell. This allowance is an estimate, not a
   measured wiring density.
+
+The targets stay as derived from those 80 cells. With both patches applied,
+synthesis gives the trigger cones 57 cells, and the rewiring adds 4 gates
+that move 40 loads (run 012), well inside both figures.
+
+The placement of the new cells was tried two ways before run 012. The four
+enable gates first went to the mean place of their nets, 40 to 90 um from
+the ``check_valid[2]`` registers, whose outputs then carried the long
+wires: setup at SS fell from +54.8 to +13.8 ps on a path from
+``check_valid[2]``. Each gate now stands beside its ``check_valid[2]``
+register (``eco_near`` in the rewiring data). The trigger cells were also
+tried beside their registers: the ``port_contain`` inputs then missed hold
+at FF by 9.4 ps, the shared decoder's net broke the slew limit at 39 pins,
+and the repair added 118 hold buffers, over the 160-cell target. They stay
+at the mean place of their nets, as in run 010.

@@ -34,16 +34,16 @@ dpc-eco_trigger,bench_ur_drain_cycles,104
 dpc-eco_trigger,bench_ur_restart_cycles,24
 dpc-eco_trigger,bench_workload_end_ns,3662
 dpc-eco_trigger,bench_workload_start_ns,441
-dpc-eco_trigger,cell_area_um2,10632.7
+dpc-eco_trigger,cell_area_um2,10631.7
 dpc-eco_trigger,core_area_um2,23977.5
 dpc-eco_trigger,die_area_um2,25362.2
 dpc-eco_trigger,excepted_endpoints,20424
 dpc-eco_trigger,exceptions,20
-dpc-eco_trigger,hold_slack_ns,0.006028
+dpc-eco_trigger,hold_slack_ns,0.004292
 dpc-eco_trigger,max_delays_ns,11.111
 dpc-eco_trigger,period_ns,1.111
-dpc-eco_trigger,power_mw,67.43
-dpc-eco_trigger,setup_slack_ns,0.054787
-dpc-eco_trigger,synth_cells,70109
+dpc-eco_trigger,power_mw,67.4314
+dpc-eco_trigger,setup_slack_ns,0.049008
+dpc-eco_trigger,synth_cells,69438
 dpc-eco_trigger,timed_endpoints,43572
-dpc-eco_trigger,wire_length_um,656206
+dpc-eco_trigger,wire_length_um,656189
