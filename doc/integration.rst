@@ -306,30 +306,35 @@ Release 1.1
 
 Release 1.1 adds register ``TRIGGER`` (word address 0x07, see the Software
 trigger section of the interface specification) as a functional ECO on the
-layout of release 1.0. The interface text of 1.1 is the copy that
-``make eco-source`` writes to ``build/eco/src/doc/interface.rst``. Its
-views are built by ``make views-eco`` into ``build/views_eco`` and replace
-those of 1.0. Figures marked (010) come from run 010
-(``runs/010-eco-trigger.rst``).
+layout of release 1.0. It also makes the free lists' clock gates open for a
+purge pass only on a live log record (``eco/purge_gate.patch``), which
+changes no function and nothing at the pins. The interface text of 1.1 is
+the copy that ``make eco-source`` writes to
+``build/eco/src/doc/interface.rst``. Its views are built by ``make
+views-eco`` into ``build/views_eco`` and replace those of 1.0. Figures
+marked (012) come from run 012 (``runs/012-eco-gate.rst``).
 
 Nothing changes at the pins. The outline, pin shapes, pin order, supply
 pins, straps and clock tree are those of 1.0, which the ECO's ``[frozen]``
-check holds (010). The abstract LEF has the same pins, and the Liberty
+check holds (012). The abstract LEF has the same pins, and the Liberty
 models have the same pins and arcs.
 
-In timing, only ``port_contain`` moves. The ECO replaced its path to the
+In timing, mainly ``port_contain`` moves. The ECO replaced its path to the
 trigger registers, and the hold buffers on the old path went with it. The
-model's setup and hold times of the group, largest over the 16 pins (010):
+model's setup and hold times of the group, largest over the 16 pins (012):
 
 ====== =========================== ===========================
 corner setup time, 1.0 / 1.1       hold time, 1.0 / 1.1
 ====== =========================== ===========================
-SS     -118.3 / +53.3 ps           196.4 / 117.2 ps
-TT     -101.2 / +15.7 ps           160.2 / 95.5 ps
-FF     -92.0 / -5.8 ps             142.2 / 90.0 ps
+SS     -118.3 / +25.4 ps           196.4 / 125.7 ps
+TT     -101.2 / -4.6 ps            160.2 / 103.7 ps
+FF     -92.0 / -20.9 ps            142.2 / 98.0 ps
 ====== =========================== ===========================
 
 Both stay within the port budget of the specification (input delay up to
-0.61 ns), and sign-off's slack check passes with it (010). Every other port
-group moved by 3.0 ps or less. Inside the block, setup at SS is +54.8 ps
-and hold at FF +6.0 ps (010), against +56.7 and +7.5 ps in 1.0.
+0.61 ns), and sign-off's slack check passes with it (012). Every other port
+group moved by 8.6 ps or less: the hold time of ``st*_req*`` at SS rose from
+222.8 to 231.4 ps and the early clock to output of ``st*_ready`` from 425.6
+to 434.0 ps, as wires beside the rerouted nets moved. Inside the block,
+setup at SS is +49.0 ps and hold at FF +4.3 ps (012), against +56.7 and
++7.5 ps in 1.0.

@@ -470,8 +470,8 @@ qualifier register and the clock gates. ``scripts/eco_rewire.py`` follows
 the signal register's output in the routed netlist of 1.0 through buffers
 and inverters to the first gates, keeps those whose whole forward cone ends
 on the listed enables only, and fails unless every listed enable is reached
-through them alone. Those loads move to one new two-input gate a station
-that forms the AND of the two registers. The equivalence step proves the
+through them alone. Those loads move to one new two-input gate for each
+station, which forms the AND of the two registers. The equivalence step proves the
 result against the patched RTL.
 
 The ECO runs in three stages of its own, in ``build/dpc_eco``:
@@ -482,8 +482,9 @@ The ECO runs in three stages of its own, in ``build/dpc_eco``:
    Buffers of synthesis are left out, since the layout sizes the new nets.
 2. ``flow/eco_patch.tcl`` opens the final database of 1.0, adds the cones
    and the gates of the rewiring, connects them to the listed registers and
-   moved loads, and sweeps the cells that fed only the old inputs. It then places the new cells with every other cell
-   locked and routes only the nets whose pins changed, followed by fill.
+   moved loads, and sweeps the cells that fed only the old inputs. It then
+   places the new cells with every other cell locked and routes only the
+   nets whose pins changed, followed by fill.
 3. Sign-off's slack run gives the parasitics of the patched layout, and
    ``flow/eco_repair.tcl`` repairs on them as 1.0 did. It repairs hold only
    where an end misses the 5 ps margin, since the tool otherwise pads

@@ -13,6 +13,7 @@ run stage reached                   WNS           TNS hold  overflow DRC      ce
 009 release 1.0, clean checkout     +56.7         0   +7.5  0        0        80,987 10,631 um² of cells, 60.5%
 010 ECO of release 1.1 (TRIGGER)    +54.8         0   +6.0  0        0        81,014 10,633 um² of cells, 60.5%
 011 release 1.1, clean checkout     +54.8         0   +6.0  0        0        81,014 10,633 um² of cells, 60.5%
+012 ECO with clock-gate enables    +49.0         0   +4.3  0        0        80,995 10,632 um² of cells, 60.5%
 === =============================== ============= === ===== ======== ======== ====== ==========================
 
 DRC counts the router's violations; 4 (deck) are the sign-off deck's markers.
@@ -21,4 +22,7 @@ written by ``signoff run --record``. Run 008 is the first SIGNOFF PASS; run 009 
 checkout and passed ``--release``. Run 010 is the ECO of release 1.1, and run 011 built both releases from
 a clean checkout and ran sign-off on both. In run 011 the own floorplan check failed, because it did not
 read the feed points through the new shared include; it passed on the same layout once fixed (6fb37ba). The
-reset check on both final netlists is open in ``signoff/pending``.
+reset check on both final netlists was then open in ``signoff/pending``.
+
+Run 012 redid the ECO of release 1.1 with the second patch (the free lists' clock-gate enables) and recorded
+its figures; the reset check then passes on the ECO netlist and stays open on the frozen 1.0 netlist only.

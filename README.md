@@ -12,62 +12,64 @@ seven-metal stack (M1 to M7) at 900 MHz, with twelve SRAM macros.
 ![floorplan: macros, station bands, pins and straps](doc/floorplan.png)
 
 **Status.** Release 1.1 is the current release. It adds the software
-containment trigger (register `TRIGGER`) as a functional ECO on the routed
-layout of release 1.0. Both configurations, `signoff/dpc.toml` (1.0) and
-`signoff/dpc_eco_trigger.toml` (1.1), print SIGNOFF PASS from one
-`make signoff` on a clean checkout (run 011). Neither release is signed
-off in full, though. The four-state reset check on the routed netlist,
-added with this release, fails on both netlists: `cpl_valid` turns unknown
-when a purge pass reads log words that were never written, because the
-clock-gate enable of a free list decodes their destination without the
-valid bit. Both rows stand in `signoff/pending` with the cause, and the fix
-needs an RTL change that neither release holds. The IR figures rest on the
+containment trigger (register `TRIGGER`) and makes the free lists' clock
+gates open for a purge pass only on a live log record, both as a functional
+ECO on the routed layout of release 1.0. Both configurations,
+`signoff/dpc.toml` (1.0) and `signoff/dpc_eco_trigger.toml` (1.1), print
+SIGNOFF PASS from one `make signoff` on a clean checkout (run 013), and
+every own check on the layout of 1.1 passes there. Release 1.0 is not
+signed off in full: the four-state reset check fails on its routed netlist
+(`cpl_valid` turns unknown when a purge pass reads log words that were
+never written), and its RTL is frozen, so the fix lives in 1.1 only. That
+row stands in `signoff/pending` with the cause. The IR figures rest on the
 SRAM power that the specification gives and are estimates.
 
 | release | commit | sign-off run | what changed |
 |---|---|---|---|
 | 1.0 | 87b5d9d (layout), 3a5c9f1 (documents) | runs/008, runs/009 (clean checkout, also `--release`) | first release |
-| 1.1 | 37ab33f (layout and sign-off; later commits change documents, the ECO picture and how the floorplan check reads the configuration) | runs/010, runs/011 (clean checkout, both configurations) | register `TRIGGER` by functional ECO (`eco/trigger.patch`), 80 cells added, 53 removed, no pin or port change |
+| 1.1 | 74a5c93 (layout, record and sign-off) | runs/012, runs/013 (clean checkout, both configurations) | register `TRIGGER` (`eco/trigger.patch`) and the free lists' clock-gate enables (`eco/purge_gate.patch`) by functional ECO, 61 cells added, 53 removed, no pin or port change |
+| 1.1, first layout (superseded) | 37ab33f | runs/010, runs/011 | register `TRIGGER` alone; the reset check failed on its netlist |
 
 RTL freeze: the RTL of commit e2cea79 is frozen. The three changes since
 then are listed with their reasons in `doc/plan.rst` (RTL freeze). The RTL
-of release 1.1 is that RTL with `eco/trigger.patch` applied, which
-`make eco-source` writes to `build/eco/src`.
+of release 1.1 is that RTL with `eco/trigger.patch` and
+`eco/purge_gate.patch` applied, which `make eco-source` writes to
+`build/eco/src`.
 
 ## Targets and results
 
 Figures of release 1.0 come from run 008 (commit df7296a), which run 009
-matched exactly. Figures of release 1.1 come from run 010 in the work tree
-(layout of commit fa00e37, testbench of commit 674f1cf), and run 011
-repeated every recorded figure from a clean checkout of commit 37ab33f.
+matched exactly. Figures of release 1.1 come from run 012 in the work tree
+(flow of commit 4d10093, record committed in 74a5c93), and run 013
+repeated every recorded figure from a clean checkout of commit 74a5c93.
 Where a cell names another run, the figure comes from that run.
 
-| target | limit | 1.0 (runs/008) | 1.1 (runs/010) |
+| target | limit | 1.0 (runs/008) | 1.1 (runs/012) |
 |---|---|---|---|
-| core clock at SS, 5% OCV, 30 ps setup uncertainty | setup slack >= 0 | +56.7 ps at SS (+230 TT, +305 FF), TNS 0 | +54.8 ps at SS (+231 TT, +293 FF), TNS 0 |
-| hold at every corner, 8 ps uncertainty | hold slack >= 0 | +7.5 ps at FF, +11.9 TT, +18.2 SS | +6.0 ps at FF, +11.4 TT, +16.6 SS |
-| clock insertion delay on `clk` | at most 350 ps | 229.9 to 289.9 ps at SS | 230.7 to 290.5 ps at SS, tree unchanged (frozen check, runs/011) |
-| clock skew on `clk` | at most 80 ps | 60.0 ps at SS, 44.7 ps at FF | 59.8 ps at SS, 44.5 ps at FF (runs/011) |
+| core clock at SS, 5% OCV, 30 ps setup uncertainty | setup slack >= 0 | +56.7 ps at SS (+230 TT, +305 FF), TNS 0 | +49.0 ps at SS (+231 TT, +305 FF), TNS 0 |
+| hold at every corner, 8 ps uncertainty | hold slack >= 0 | +7.5 ps at FF, +11.9 TT, +18.2 SS | +4.3 ps at FF, +8.1 TT, +11.1 SS |
+| clock insertion delay on `clk` | at most 350 ps | 229.9 to 289.9 ps at SS | 230.7 to 291.1 ps at SS, tree unchanged (frozen check) |
+| clock skew on `clk` | at most 80 ps | 60.0 ps at SS, 44.7 ps at FF | 60.4 ps at SS, 45.1 ps at FF |
 | port budgets, driver, load, derates | as specified | sdc, constrained, exceptions and clocks checks pass | the same checks pass |
 | timing exceptions in mode func | none over a timed functional path | 83 excepted endpoints, all at the synchronizers, crossings and scan ports (`make exceptions`, runs/007) | constraints unchanged; 20,424 excepted endpoints in sign-off, as in 1.0 |
 | outline | die at most 25,400 um² | 130.464 x 194.400 um, 25,362 um² | unchanged (frozen check) |
 | layers | M1 to M7 only, nothing above M7 in the GDS | technology and GDS checks pass; LVS passes | LVS passes |
 | grid straps | at most 30% of M6 and M7 tracks | M6 29.7%, M7 29.9% (M3 10.4%, M4 29.6%) | grid unchanged |
-| Vt mix | SLVT at most 32% of cells | 1.6% SLVT | 1.6% SLVT (runs/011) |
+| Vt mix | SLVT at most 32% of cells | 1.6% SLVT | 1.6% SLVT |
 | static IR drop per rail, fed at the edges | at most 3% | 2.06% VDD, 1.98% VSS (estimate) | 2.06% VDD, 1.98% VSS (estimate) |
 | DRC | no marker | 0 markers in the checked windows | 0 markers in the checked windows |
-| equivalence, own step | proved | RTL = synthesis = placed netlist, 33 s | patched RTL = its synthesis = ECO netlist, 36 s (runs/011) |
-| ECO size | at most 160 cells added, 1,200 nets rerouted (`doc/plan.rst`) | n/a | 80 cells added, 53 removed, 0 moved, 940 nets rerouted |
+| equivalence, own step | proved | RTL = synthesis = placed netlist, 33 s | patched RTL = its synthesis = ECO netlist (runs/012, runs/013) |
+| ECO size | at most 160 cells added, 1,200 nets rerouted (`doc/plan.rst`) | n/a | 61 cells added, 53 removed, 0 moved, 788 nets rerouted |
 | request and release rate per station | 100% | 100% and 100% | 100% and 100% |
 | block of a triggered port | within 4 cycles | 2 cycles (bench `test=contain`) | 2 cycles from the pin, 1 cycle from the `TRIGGER` write (bench `test=ring,trigger`) |
 | propagation | one cycle per step | one cycle per step over a 15-step chain | also from a `TRIGGER` write, over an 8-step chain |
 | full purge pass | 256 cycles | 256 cycles | 256 cycles |
-| size | about 50,000 placed instances in the first plan; corrected estimate at 40 entries about 70,000 synthesized and 81,000 placed | 69,532 synthesized, 80,987 placed: meets the corrected estimate, misses the first plan by 62% | 70,109 synthesized (the patched RTL), 81,014 placed |
+| size | about 50,000 placed instances in the first plan; corrected estimate at 40 entries about 70,000 synthesized and 81,000 placed | 69,532 synthesized, 80,987 placed: meets the corrected estimate, misses the first plan by 62% | 69,438 synthesized (the patched RTL), 80,995 placed |
 | coverage | 90% of lines and branches | 99.26% lines, 98.9% branches | 99.26% lines, 98.9% branches |
 | mutants | 85% of all, 70% of control | 28 of 30, 17 of 20 | 27 of 30, 17 of 20 |
 | power, workload window | none | 67.4 mW | 67.4 mW |
-| four-state reset check, routed netlist | no control output unknown after reset | fails: `cpl_valid` unknown from cycle 382 (open; runs/011, commit 37ab33f) | fails the same way (open; runs/010, runs/011) |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks; from a clean checkout 29 checks, also with `--release` | SIGNOFF PASS, 29 checks, from the same clean `make signoff` that passed 1.0 again; 30 checks with `--release` (runs/011) |
+| four-state reset check, routed netlist | no control output unknown after reset | fails: `cpl_valid` unknown from cycle 382 (open, since the RTL of 1.0 is frozen; runs/011, runs/013) | passes: no control output unknown in 627 cycles (runs/012, runs/013) |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks; from a clean checkout 29 checks, also with `--release` | SIGNOFF PASS, 29 checks (runs/012), and from the same clean `make signoff` that passed 1.0 again (runs/013) |
 
 ## Using it
 
@@ -101,18 +103,19 @@ scan targets (`make check-floorplan`), the strap share (`make
 check-straps`), the Vt share (`make check-vt`, `check-vt-final`,
 `eco-check-vt`), the seven-layer checks (`make tech-check`,
 `eco-tech-check`), the timing exceptions (`make exceptions`), the
-equivalence chains (`make equivalence`, `make equivalence-eco`) and the
-checks of the hand-off views. Each has been seen to fail on a bad input.
+equivalence chains (`make equivalence`, `make equivalence-eco`), the
+rewiring of the ECO (`make eco-rewire-selftest`) and the checks of the
+hand-off views. Each has been seen to fail on a bad input.
 `make signoff` runs those on the final layouts. A check listed by name in
-`signoff/pending` runs there too and counts as open; today these are the
-reset checks on the two final netlists.
+`signoff/pending` runs there too and counts as open; today that is the
+reset check on the final netlist of 1.0.
 
 ## Documents
 
 - `doc/plan.rst`: the design plan and specification of the inside.
 - `doc/interface.rst`: ports, descriptors, registers, behaviour and resets
   of release 1.0. `eco/trigger.patch` changes it for release 1.1 (register
-  `TRIGGER`).
+  `TRIGGER`); `eco/purge_gate.patch` changes only the RTL inside.
 - `doc/integration.rst`: notes for the chip integrator.
 - `doc/design_review.rst`: the review findings and what covers each.
 - `runs/`: the table of runs and a record of each run that decided something.
