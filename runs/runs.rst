@@ -14,6 +14,7 @@ run stage reached                   WNS           TNS hold  overflow DRC      ce
 010 ECO of release 1.1 (TRIGGER)    +54.8         0   +6.0  0        0        81,014 10,633 um² of cells, 60.5%
 011 release 1.1, clean checkout     +54.8         0   +6.0  0        0        81,014 10,633 um² of cells, 60.5%
 012 ECO with clock-gate enables    +49.0         0   +4.3  0        0        80,995 10,632 um² of cells, 60.5%
+013 release 1.1, clean checkout     +49.0         0   +4.3  0        0        80,995 10,632 um² of cells, 60.5%
 === =============================== ============= === ===== ======== ======== ====== ==========================
 
 DRC counts the router's violations; 4 (deck) are the sign-off deck's markers.
@@ -25,4 +26,5 @@ read the feed points through the new shared include; it passed on the same layou
 reset check on both final netlists was then open in ``signoff/pending``.
 
 Run 012 redid the ECO of release 1.1 with the second patch (the free lists' clock-gate enables) and recorded
-its figures; the reset check then passes on the ECO netlist and stays open on the frozen 1.0 netlist only.
+its figures; the reset check then passes on the ECO netlist and stays open on the frozen 1.0 netlist only. Run 013 built both
+releases from a clean checkout of 74a5c93 and passed both sign-offs and every own check but that one.
