@@ -68,5 +68,9 @@ that netlist equal to the final netlist of the ECO in 17 s.
 row stays in ``signoff/pending``. The floorplan check, which failed in run
 011, passed inside a whole ``make signoff`` here.
 
-Not run here: ``--release`` on either configuration, and the hand-off views
-(``make views-eco`` ran in the work tree in run 012).
+After this run, ``signoff run signoff/dpc_eco_trigger.toml --release`` in
+the work tree, on the layout of run 012 (equal to this one), gave
+``SIGNOFF PASS dpc-eco_trigger: 30 passed`` in 42 minutes.
+
+Not run here: the hand-off views (``make views-eco`` ran in the work tree
+in run 012).

@@ -69,7 +69,7 @@ Where a cell names another run, the figure comes from that run.
 | mutants | 85% of all, 70% of control | 28 of 30, 17 of 20 | 27 of 30, 17 of 20 |
 | power, workload window | none | 67.4 mW | 67.4 mW |
 | four-state reset check, routed netlist | no control output unknown after reset | fails: `cpl_valid` unknown from cycle 382 (open, since the RTL of 1.0 is frozen; runs/011, runs/013) | passes: no control output unknown in 627 cycles (runs/012, runs/013) |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks; from a clean checkout 29 checks, also with `--release` | SIGNOFF PASS, 29 checks (runs/012), and from the same clean `make signoff` that passed 1.0 again (runs/013) |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks; from a clean checkout 29 checks, also with `--release` | SIGNOFF PASS, 29 checks (runs/012), and from the same clean `make signoff` that passed 1.0 again (runs/013); 30 checks with `--release` on the layout of run 012 |
 
 ## Using it
 
