@@ -163,3 +163,11 @@ eco-picture: $(ECO_RESULTS)/final.odb scripts/eco_picture.py
 	QT_QPA_PLATFORM=offscreen $(PYTHON_KLAYOUT) scripts/eco_picture.py $(BUILD)/eco.png $(RESULTS)/final.def \
 	    $(ECO_RESULTS)/final.def eco_trigger_,eco_gate_ $(MACRO_LEFS)
 	cp $(BUILD)/eco.png runs/012-eco.png
+
+# runs/012-routed.png: the routed layout of release 1.1 at a coarse scale, as runs/008-routed.png shows 1.0.
+.PHONY: eco-routed-picture
+eco-routed-picture: $(ECO_RESULTS)/final.odb scripts/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(ECO_RESULTS)/final.def PICTURE=$(BUILD)/eco_routed.png PICTURE_RESOLUTION=0.45 \
+	    openroad -no_splash -exit scripts/picture.tcl > $(BUILD)/eco_routed_picture.log 2>&1 \
+	    || { tail -5 $(BUILD)/eco_routed_picture.log; exit 1; }
+	cp $(BUILD)/eco_routed.png runs/012-routed.png

@@ -127,6 +127,10 @@ eco-check-clock`` on sign-off's parasitics.
 ``runs/012-eco.png`` (``make eco-picture``) shows the 57 trigger cells in
 blue, the 4 enable gates in orange, the 53 removed cells and the 18 changed
 registers.
+``runs/012-routed.png`` (``make eco-routed-picture``, made after run 013
+from the same layout) shows the routed layout of release 1.1.
+
+.. image:: 012-routed.png
 
 Checks
 ------
