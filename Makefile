@@ -161,7 +161,7 @@ VIEW_CORNERS := SS TT FF
 VIEW_MODES := func shift
 VIEW_FILES := $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/dpc_$(corner).lib $(VIEWS)/dpc_$(corner).spef) $(VIEWS)/dpc.lef \
     $(VIEWS)/dpc.gds $(VIEWS)/dpc.v $(foreach mode,$(VIEW_MODES),$(VIEWS)/dpc_$(mode).sdc) $(VIEWS)/asap7_7m.lef \
-    $(VIEWS)/dpc.png $(VIEWS)/model_compare.rpt
+    $(VIEWS)/dpc.png $(VIEWS)/model_compare.rpt $(VIEWS)/interface.rst
 VIEW_CHECKS := $(VIEW_WORK)/tech.ok $(VIEW_WORK)/abstract.ok $(foreach mode,$(VIEW_MODES),$(VIEW_WORK)/sdc_$(mode).ok)
 
 # The routed design is timed for the model comparison on sign-off's own parasitics, CORNER standing for the corner.
@@ -195,6 +195,13 @@ $(VIEWS)/dpc.gds: $(VIEW_RESULTS)/final.gds
 $(VIEWS)/dpc.v: $(VIEW_RESULTS)/final.odb
 	@mkdir -p $(dir $@)
 	cp $(VIEW_RESULTS)/final.v $@
+
+# The interface specification of the release whose layout the views hold
+VIEW_INTERFACE ?= doc/interface.rst
+
+$(VIEWS)/interface.rst: $(VIEW_INTERFACE)
+	@mkdir -p $(dir $@)
+	cp $< $@
 
 $(VIEWS)/asap7_7m.lef: $(TECH_LEF)
 	@mkdir -p $(dir $@)

@@ -310,8 +310,11 @@ layout of release 1.0. It also makes the free lists' clock gates open for a
 purge pass only on a live log record (``eco/purge_gate.patch``), which
 changes no function and nothing at the pins. The interface text of 1.1 is
 the copy that ``make eco-source`` writes to
-``build/eco/src/doc/interface.rst``. Its views are built by ``make
-views-eco`` into ``build/views_eco`` and replace those of 1.0. Figures
+``build/eco/src/doc/interface.rst``, with ``eco/trigger.patch`` applied.
+Its views are built by ``make views-eco`` into ``build/views_eco`` and
+replace those of 1.0. Each release's views carry the interface
+specification of that release as ``interface.rst``: ``build/views`` that of
+1.0 (``doc/interface.rst``), ``build/views_eco`` that of 1.1. Figures
 marked (012) come from run 012 (``runs/012-eco-gate.rst``).
 
 Nothing changes at the pins. The outline, pin shapes, pin order, supply

@@ -121,9 +121,9 @@ ECO_VIEWS := $(BUILD)/views_eco
 ECO_SIGNOFF := $(BUILD)/signoff/eco_full
 
 .PHONY: views-eco
-views-eco: $(ECO_RESULTS)/final.gds
+views-eco: $(ECO_RESULTS)/final.gds $(ECO_DESIGN)
 	$(MAKE) --no-print-directory views VIEW_RESULTS=$(ECO_RESULTS) VIEWS=$(ECO_VIEWS) \
-	    DESIGN_SPEF=$(ECO_SIGNOFF)/parasitics/CORNER.spef
+	    DESIGN_SPEF=$(ECO_SIGNOFF)/parasitics/CORNER.spef VIEW_INTERFACE=$(ECO_SOURCE)/doc/interface.rst
 
 # OWN CHECKS ON THE ECO LAYOUT
 

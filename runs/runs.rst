@@ -18,8 +18,8 @@ run stage reached                   WNS           TNS hold  overflow DRC      ce
 === =============================== ============= === ===== ======== ======== ====== ==========================
 
 DRC counts the router's violations; 4 (deck) are the sign-off deck's markers.
-``runs/signoff.csv`` holds the figures of run 008 for ``dpc`` and of run 010 for ``dpc-eco_trigger``,
-written by ``signoff run --record``. Run 008 is the first SIGNOFF PASS; run 009 repeated it from a clean
+``runs/signoff.csv`` holds the figures that ``signoff run --record`` wrote: run 008 for ``dpc``, and for
+``dpc-eco_trigger`` run 010 until commit 74a5c93, which recorded those of run 012. Run 008 is the first SIGNOFF PASS; run 009 repeated it from a clean
 checkout and passed ``--release``. Run 010 is the ECO of release 1.1, and run 011 built both releases from
 a clean checkout and ran sign-off on both. In run 011 the own floorplan check failed, because it did not
 read the feed points through the new shared include; it passed on the same layout once fixed (6fb37ba). The
