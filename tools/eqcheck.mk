@@ -132,3 +132,28 @@ equivalence-eco-selftest:
 	@test "$$(cat $(ECO_EQ_TEST)/inverted/status)" = 1 || { echo "the ECO layout link did not refuse the inverted output"; exit 1; }
 	@test "$$(cat $(ECO_EQ_TEST)/changed/status)" != 0 || { echo "the ECO layout link proved the changed gate"; exit 1; }
 	@echo "ECO equivalence self-test passed: the inverted output was refused and the changed gate was not proved"
+
+# RELEASE 1.2
+
+# The RTL of release 1.1 against its synthesized netlist, and that netlist against a netlist of the layout of
+# release 1.2, which is made from it and keeps every register and its name, so the layout link is strict.
+REC_EQ_WORK = $(or $(realpath $(REC_RESULTS)),$(error $(REC_RESULTS) does not exist))/eqcheck
+.PHONY: equivalence-recovery equivalence-recovery-placed
+
+# Chain (folder name, layout netlist, what was proved)
+define rec_equivalence
+	rm -rf $(REC_EQ_WORK)/$(1)
+	$(call eq_rtl_job,$(REC_EQ_WORK)/$(1)/rtl,$(ECO_NETLIST),$(shell python3 scripts/eco_design.py --files $(ECO_SOURCE)/design.json),$(ECO_RESULTS)/synth)
+	$(call eq_run,$(REC_EQ_WORK)/$(1)/rtl)
+	$(call eq_layout_job,$(REC_EQ_WORK)/$(1)/layout,$(ECO_NETLIST),$(2))
+	$(call eq_run,$(REC_EQ_WORK)/$(1)/layout)
+	@test "$$(cat $(REC_EQ_WORK)/$(1)/rtl/status)" = 0 && test "$$(cat $(REC_EQ_WORK)/$(1)/layout/status)" = 0
+	@echo "equivalence proved: $(3)"
+endef
+
+# Their layouts are prerequisites in recovery.mk, which make reads after this file.
+equivalence-recovery-placed:
+	$(call rec_equivalence,placed,$(REC_RESULTS)/6_ties.v,RTL of 1.2 = its synthesized netlist = placed netlist of 1.2)
+
+equivalence-recovery:
+	$(call rec_equivalence,final,$(REC_RESULTS)/final.v,RTL of 1.2 = its synthesized netlist = final netlist of 1.2)
