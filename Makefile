@@ -151,6 +151,10 @@ $(RESULTS)/final.gds: $(RESULTS)/final.odb scripts/merge_gds.py
 
 include eco/eco.mk
 
+# RELEASE 1.2
+
+include recovery.mk
+
 # HAND-OFF VIEWS
 
 # The views are made from the final layout of VIEW_RESULTS, release 1.0 unless the ECO names its own.
@@ -395,23 +399,30 @@ early: $(RESULTS)/6_repair.odb
 
 # SIGN-OFF, FULL
 
-# From a clean checkout this builds release 1.0 to its GDS and the ECO of release 1.1 on it, runs sign-off on both
-# configurations one after the other, then our own checks on both layouts. Each sign-off run takes about 40
-# minutes and up to 36 GB, so no other large job should run beside it. Our checks run even where sign-off fails,
-# and the target fails if any of them does, unless it is listed by name in signoff/pending, where it counts as open.
-SIGNOFF_CHECKS := check-clock-routed check-floorplan check-straps check-vt-final tech-check scan-flush-final xcheck-final
+# From a clean checkout this builds release 1.0 to its GDS, the ECO of release 1.1 on it and the new layout of
+# release 1.2, runs sign-off on the three configurations one after the other, then our own checks on the three
+# layouts. Each sign-off run takes about 40 minutes and up to 36 GB, so they cannot run side by side on a machine of
+# 47 GB, and no other large job should run beside them. Our checks run even where sign-off fails, and the target
+# fails if any of them does, unless it is listed by name in signoff/pending, where it counts as open. The checks of
+# the placement of release 1.0 run here, since CI places release 1.2.
+SIGNOFF_CHECKS := check-clock-routed check-floorplan check-straps check-vt-final tech-check scan-flush-final xcheck-final \
+    check-place check-vt exceptions scan-flush equivalence early
 SIGNOFF_ECO_CHECKS := eco-check-clock eco-check-vt eco-tech-check eco-scan-flush eco-xcheck equivalence-eco \
     eco-rewire-selftest
+SIGNOFF_REC_CHECKS := rec-check-clock rec-check-floorplan rec-check-floorplan-tree rec-check-straps rec-check-vt \
+    rec-tech-check rec-scan-flush rec-xcheck equivalence-recovery check-frozen-layouts check-frozen-layouts-selftest
 
-signoff: $(RESULTS)/final.gds $(ECO_RESULTS)/final.gds
+signoff: $(RESULTS)/final.gds $(ECO_RESULTS)/final.gds $(REC_RESULTS)/final.gds
 	@mkdir -p $(BUILD)/signoff
 	signoff run signoff/dpc.toml -j 4 --out $(BUILD)/signoff/full > $(BUILD)/signoff/full.log 2>&1; \
 	    echo $$? > $(BUILD)/signoff/full.status
 	@tail -1 $(BUILD)/signoff/full.log
 	signoff run $(ECO_CONFIG) -j 4 --out $(ECO_SIGNOFF) > $(ECO_SIGNOFF).log 2>&1; echo $$? > $(ECO_SIGNOFF).status
 	@tail -1 $(ECO_SIGNOFF).log
+	signoff run $(REC_CONFIG) -j 4 --out $(REC_FULL) > $(REC_FULL).log 2>&1; echo $$? > $(REC_FULL).status
+	@tail -1 $(REC_FULL).log
 	@failed=0; \
-	for step in $(SIGNOFF_CHECKS) $(SIGNOFF_ECO_CHECKS); do \
+	for step in $(SIGNOFF_CHECKS) $(SIGNOFF_ECO_CHECKS) $(SIGNOFF_REC_CHECKS); do \
 	    listed=$$(test -f signoff/pending && awk -v key=$$step '$$1 == key' signoff/pending); \
 	    if $(MAKE) --no-print-directory $$step > $(BUILD)/signoff/$$step.log 2>&1; then \
 	        if [ -n "$$listed" ]; then failed=1; result="FAILED: passes but is listed in signoff/pending"; else result=passed; fi; \
@@ -420,7 +431,8 @@ signoff: $(RESULTS)/final.gds $(ECO_RESULTS)/final.gds
 	    echo "=== $$step $$result ($(BUILD)/signoff/$$step.log)"; \
 	done; \
 	test $$failed = 0
-	@test "$$(cat $(BUILD)/signoff/full.status)" = 0 && test "$$(cat $(ECO_SIGNOFF).status)" = 0
+	@test "$$(cat $(BUILD)/signoff/full.status)" = 0 && test "$$(cat $(ECO_SIGNOFF).status)" = 0 \
+	    && test "$$(cat $(REC_FULL).status)" = 0
 
 clean:
 	rm -rf $(RESULTS) $(BUILD)/tech $(BUILD)/signoff

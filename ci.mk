@@ -4,7 +4,7 @@
 .PHONY: ci function check-place check-place-selftest
 
 # Function checks of the sign-off command: locked limits, design description, testbench, mutants. CI runs them on
-# the RTL of release 1.1 (function-eco), which ships; with those of 1.0 too it took 24 min against the 20 minute
+# the RTL of release 1.1 (function-eco), which releases 1.1 and 1.2 ship; with those of 1.0 too it took 24 min against the 20 minute
 # aim, so the frozen RTL's function checks run in make signoff only.
 function:
 	signoff run signoff/dpc.toml --only lock,design,bench,coverage,mutants -j 4 --out $(BUILD)/signoff/function
@@ -34,8 +34,11 @@ check-place-selftest: $(RESULTS)/5_place.odb
 	    || { echo "placed design check failed for another reason"; tail -5 $(RESULTS)/5_check_selftest.log; exit 1; }
 	@echo "placed design check self-test passed: the unmatched constraint was refused"
 
-CI_STEPS := tech-check-selftest tech-check function-eco place check-place check-place-selftest check-floorplan check-straps \
-    check-vt exceptions exceptions-selftest xcheck scan-flush scan-flush-selftest equivalence equivalence-selftest early
+# CI places and checks the design that ships, release 1.2. The self-tests of the own checks run on the placement of
+# release 1.0, which takes about a minute; the checks of that placement run in make signoff.
+CI_STEPS := tech-check-selftest tech-check function-eco recovery-place rec-check-place check-place-selftest \
+    rec-check-floorplan rec-check-straps rec-check-vt-placed rec-exceptions exceptions-selftest xcheck rec-xcheck-placed \
+    rec-scan-flush-placed scan-flush-selftest equivalence-recovery-placed equivalence-selftest rec-early
 
 # Every step runs even after a failure, so one landing shows all that is broken. A step whose name is a key of
 # signoff/pending is an open item: it still runs, and counts as open while it fails. Listed and passing is a fault.
