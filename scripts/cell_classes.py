@@ -550,6 +550,52 @@ def print_table(title, header, rows):
     print()
 
 
+def power_rows(path, classes, macros, physical, components):
+    """Sums the power of each instance of sign-off's instances.tsv over the classes of the layout."""
+    power = {}
+    try:
+        with open(path) as handle:
+            header = handle.readline().rstrip("\n").split("\t")
+            if header != ["instance", "cell", "internal_w", "switching_w", "leakage_w", "total_w"]:
+                raise Failure(f"{path}: unexpected header {header}")
+            for number, line in enumerate(handle, 2):
+                fields = line.rstrip("\n").split("\t")
+                if len(fields) != 6:
+                    raise Failure(f"{path}:{number}: cannot parse the line")
+                try:
+                    power[fields[0]] = [float(value) for value in fields[2:]]
+                except ValueError:
+                    raise Failure(f"{path}:{number}: cannot parse the figures")
+    except OSError as error:
+        raise Failure(f"cannot read {path}: {error.strerror}")
+    groups = []
+    for kind in STANDARD_CLASSES:
+        instances = classes.get(kind, [])
+        if kind == "synthesized cells kept":
+            registers = [instance for instance in instances if REGISTER.match(components[instance][0])]
+            chosen = set(registers)
+            groups.append(("  of them registers", registers))
+            groups.append(("  of them other cells", [instance for instance in instances if instance not in chosen]))
+        else:
+            groups.append((kind, instances))
+    groups += [("SRAM macros", macros), ("taps, edge cells and fillers", physical)]
+    known = {instance for _, instances in groups for instance in instances}
+    unknown = sorted(set(power) - known)
+    if unknown:
+        raise Failure(f"{path} has {len(unknown)} instances that the layout lacks, such as {unknown[0]}")
+    missing = sorted(instance for instance in known if instance not in power)
+    if missing:
+        raise Failure(f"{path} lacks {len(missing)} instances of the layout, such as {missing[0]}")
+    rows = []
+    totals = [0.0] * 4
+    for kind, instances in groups:
+        sums = [sum(power[instance][index] for instance in instances) * 1e3 for index in range(4)]
+        totals = [total + value for total, value in zip(totals, sums)]
+        rows.append([kind, len(instances)] + [f"{value:.3f}" for value in sums])
+    rows.append(["all instances", len(known)] + [f"{value:.3f}" for value in totals])
+    return rows
+
+
 def main():
     parser = argparse.ArgumentParser(
         description="Placed cells of a layout DEF by class, and hold buffers by the ends of their chains.")
@@ -558,6 +604,8 @@ def main():
     parser.add_argument("--lef", action="append", metavar="LEF",
                         help="LEF with cell sizes and pin directions (repeat; default: the kit's ASAP7 LEFs)")
     parser.add_argument("--csv", metavar="FILE", help="also write both tables to FILE")
+    parser.add_argument("--power", metavar="TSV",
+                        help="sign-off's power/instances.tsv of the same layout: power by class as well")
     arguments = parser.parse_args()
 
     masters = read_lefs(arguments.lef or DEFAULT_LEFS)
@@ -619,6 +667,10 @@ def main():
     if others:
         print(f"other: {len(others)} cells, first {min(len(others), 10)}: " + " ".join(others[:10]))
         print()
+
+    if arguments.power:
+        print_table("Power by class, mW", ["class", "cells", "internal", "switching", "leakage", "total"],
+                    power_rows(arguments.power, classes, macros, physical, components))
 
     # Hold chains by source and end
     by_end, sram, inputs, registers, other_loads = chain_tables(chains)
