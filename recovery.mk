@@ -8,6 +8,8 @@ REC_STAMPS := $(REC_RESULTS)/stamps
 REC_CONFIG := signoff/dpc_recovery.toml
 # The synthesis of the RTL of release 1.1
 REC_NETLIST := $(ECO_NETLIST)
+# The constraints of the layout flow, with one budget of its own mode changed
+REC_SDC := constraints/dpc_recovery.sdc
 
 # Hold repair may use the kit's delay cells HB1xp67 to HB4xp67, which the fractional-drive rule of release 1.0
 # (DONT_USE) keeps out with all other *xp* cells: one delay cell stands for two to four buffers. The other *xp*
@@ -24,22 +26,24 @@ endef
 # stage NAME, SCRIPT, INPUT, OTHER INPUTS
 define rec_stage
 $(REC_STAMPS)/$(1).sha: FORCE $(4) | $(3)
-	$$(call rec_stamp,$(1),$(3) $(2) $(4) flow/libraries.tcl flow/open.tcl tech/rc.tcl $(SDC) $(FLOW_HOOKS),$(REC_DONT_USE))
+	$$(call rec_stamp,$(1),$(3) $(2) $(4) flow/libraries.tcl flow/open.tcl tech/rc.tcl $(SDC) $(REC_SDC) $(FLOW_HOOKS),$(REC_DONT_USE))
 
 $(REC_RESULTS)/$(1).odb: $(REC_STAMPS)/$(1).sha | $(3)
 	@mkdir -p $(REC_RESULTS)
-	RESULTS=$(REC_RESULTS) NETLIST=$(REC_NETLIST) DONT_USE="$$$$REC_DONT_USE" STAGE_INPUT=$(notdir $(3)) $$(LAYOUT) $(2) > $(REC_RESULTS)/$(1).log 2>&1 \
+	RESULTS=$(REC_RESULTS) NETLIST=$(REC_NETLIST) SDC=$(REC_SDC) DONT_USE="$$$$REC_DONT_USE" \
+	    PIN_SOURCE_DEF=$(RESULTS)/2_floorplan.def STAGE_INPUT=$(notdir $(3)) $$(LAYOUT) $(2) > $(REC_RESULTS)/$(1).log 2>&1 \
 	    || { tail -30 $(REC_RESULTS)/$(1).log; exit 1; }
 endef
 
 $(eval $(call rec_stage,1_setup,flow/setup.tcl,$(REC_NETLIST),$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) $(LIB_SS) $(LIB_FF) $(MACRO_LIBS)))
 $(eval $(call rec_stage,2_floorplan,flow/floorplan.tcl,$(REC_RESULTS)/1_setup.odb,tech/tracks.tcl))
-$(eval $(call rec_stage,3_pdn,flow/pdn.tcl,$(REC_RESULTS)/2_floorplan.odb,))
+$(eval $(call rec_stage,2_pins,flow/copy_pins.tcl,$(REC_RESULTS)/2_floorplan.odb,$(RESULTS)/2_floorplan.odb))
+$(eval $(call rec_stage,3_pdn,flow/pdn.tcl,$(REC_RESULTS)/2_pins.odb,))
 $(eval $(call rec_stage,4_scan,flow/scan_swap.tcl,$(REC_RESULTS)/3_pdn.odb,))
 $(eval $(call rec_stage,5_place,flow/place.tcl,$(REC_RESULTS)/4_scan.odb,flow/scan_stitch.tcl))
 $(eval $(call rec_stage,6_repair,flow/repair.tcl,$(REC_RESULTS)/5_place.odb,))
 $(eval $(call rec_stage,6_ties,flow/share_ties.tcl,$(REC_RESULTS)/6_repair.odb,))
-$(eval $(call rec_stage,7_tree,flow/recovery_tree.tcl,$(REC_RESULTS)/6_ties.odb,flow/cts.tcl flow/scan_restitch.tcl))
+$(eval $(call rec_stage,7_tree,flow/recovery_tree.tcl,$(REC_RESULTS)/6_ties.odb,flow/scan_restitch.tcl))
 $(eval $(call rec_stage,7_cts,flow/recovery_cts.tcl,$(REC_RESULTS)/7_tree.odb,))
 $(eval $(call rec_stage,8_grt,flow/recovery_global_route.tcl,$(REC_RESULTS)/7_cts.odb,))
 $(eval $(call rec_stage,9_route,flow/detail_route.tcl,$(REC_RESULTS)/8_grt.odb,))
@@ -63,10 +67,10 @@ $(REC_SLACK_REPORT): $(REC_RESULTS)/10_fill.odb
 
 $(REC_STAMPS)/final.sha: FORCE $(REC_SLACK_REPORT) | $(REC_RESULTS)/10_fill.odb
 	$(call rec_stamp,final,$(REC_RESULTS)/10_fill.odb flow/recovery_final.tcl $(REC_SLACK_REPORT) flow/libraries.tcl \
-	    flow/open.tcl tech/rc.tcl $(SDC) $(FLOW_HOOKS),$(REC_DONT_USE))
+	    flow/open.tcl tech/rc.tcl $(SDC) $(REC_SDC) $(FLOW_HOOKS),$(REC_DONT_USE))
 
 $(REC_RESULTS)/final.odb: $(REC_STAMPS)/final.sha
-	RESULTS=$(REC_RESULTS) STAGE_INPUT=10_fill.odb DONT_USE="$$REC_DONT_USE" \
+	RESULTS=$(REC_RESULTS) STAGE_INPUT=10_fill.odb SDC=$(REC_SDC) DONT_USE="$$REC_DONT_USE" \
 	    ECO_SPEF=$(BUILD)/signoff/recovery_slack/parasitics/CORNER.spef \
 	    $(LAYOUT) flow/recovery_final.tcl > $(REC_RESULTS)/final.log 2>&1 || { tail -30 $(REC_RESULTS)/final.log; exit 1; }
 
@@ -85,11 +89,11 @@ REC_FULL := $(BUILD)/signoff/recovery_full
     rec-tech-check rec-scan-flush rec-scan-flush-placed rec-xcheck rec-check-place
 
 rec-check-clock: $(REC_RESULTS)/final.odb
-	set -o pipefail; CLOCK_DB=$(REC_RESULTS)/final.odb CLOCK_SPEF=$(REC_FULL)/parasitics/CORNER.spef \
+	set -o pipefail; SDC=$(REC_SDC) CLOCK_DB=$(REC_RESULTS)/final.odb CLOCK_SPEF=$(REC_FULL)/parasitics/CORNER.spef \
 	    $(LAYOUT) scripts/clock_tree.tcl 2>&1 | grep -E '^(CLOCK|FAIL|clock tree)'
 
 rec-check-clock-placed: $(REC_RESULTS)/7_cts.odb
-	set -o pipefail; CLOCK_DB=$(REC_RESULTS)/7_cts.odb $(LAYOUT) scripts/clock_tree.tcl 2>&1 | grep -E '^(CLOCK|FAIL|clock tree)'
+	set -o pipefail; SDC=$(REC_SDC) CLOCK_DB=$(REC_RESULTS)/7_cts.odb $(LAYOUT) scripts/clock_tree.tcl 2>&1 | grep -E '^(CLOCK|FAIL|clock tree)'
 
 # The placed design, and the design after the tree with the chains stitched again
 rec-check-floorplan: $(REC_RESULTS)/6_ties.odb
@@ -124,7 +128,7 @@ rec-xcheck: $(REC_RESULTS)/final.odb
 # The placed design of 1.2 is held to its constraints, macros and supplies in every mode that times it.
 rec-check-place: $(REC_RESULTS)/6_ties.odb
 	@for mode in $(CHECK_PLACE_MODES); do \
-	    RESULTS=$(REC_RESULTS) DONT_USE="$$REC_DONT_USE" DPC_MODE=$$mode STAGE_INPUT=6_ties.odb \
+	    RESULTS=$(REC_RESULTS) SDC=$(REC_SDC) DONT_USE="$$REC_DONT_USE" DPC_MODE=$$mode STAGE_INPUT=6_ties.odb \
 	        $(LAYOUT) flow/check_place.tcl > $(REC_RESULTS)/6_check_$$mode.log 2>&1 \
 	        || { echo "placed design check failed in mode $$mode"; grep FAIL $(REC_RESULTS)/6_check_$$mode.log; exit 1; }; \
 	    grep "placed design check" $(REC_RESULTS)/6_check_$$mode.log; \
@@ -164,7 +168,7 @@ REC_EXCEPTIONS := $(BUILD)/exceptions_recovery
 
 rec-exceptions: $(REC_RESULTS)/6_ties.odb
 	@for mode in func shift; do \
-	    RESULTS=$(REC_RESULTS) DONT_USE="$$REC_DONT_USE" STAGE_INPUT=6_ties.odb DPC_MODE=$$mode \
+	    RESULTS=$(REC_RESULTS) SDC=$(REC_SDC) DONT_USE="$$REC_DONT_USE" STAGE_INPUT=6_ties.odb DPC_MODE=$$mode \
 	        EXCEPTION_DIR=$(REC_EXCEPTIONS) $(LAYOUT) scripts/exception_endpoints.tcl \
 	        > $(REC_EXCEPTIONS).$$mode.log 2>&1 || { tail -20 $(REC_EXCEPTIONS).$$mode.log; exit 1; }; \
 	    grep -E '^(EXCEPTION|FAIL)' $(REC_EXCEPTIONS)/$$mode.rpt; \
@@ -173,3 +177,22 @@ rec-exceptions: $(REC_RESULTS)/6_ties.odb
 # The four-state reset check on the placed netlist of 1.2
 rec-xcheck-placed: $(REC_RESULTS)/6_ties.odb
 	scripts/xcheck --netlist $(REC_RESULTS)/6_ties.v
+
+# HAND-OFF VIEWS OF RELEASE 1.2
+
+# The views of 1.2, with the interface specification of its RTL, that of 1.1. They are timed as those of 1.0 and
+# 1.1, from constraints/dpc.sdc, so that the pins compare one to one.
+REC_VIEWS := $(BUILD)/views_recovery
+
+.PHONY: views-recovery
+views-recovery: $(REC_RESULTS)/final.gds $(ECO_DESIGN)
+	$(MAKE) --no-print-directory views VIEW_RESULTS=$(REC_RESULTS) VIEWS=$(REC_VIEWS) \
+	    DESIGN_SPEF=$(REC_FULL)/parasitics/CORNER.spef VIEW_INTERFACE=$(ECO_SOURCE)/doc/interface.rst
+
+# Hold at the input ports of the final layout of 1.2, group by group, on sign-off's parasitics and its constraints
+# of mode func at FF (a report for doc/plan.rst; sign-off judges hold).
+.PHONY: rec-port-hold
+rec-port-hold: $(REC_RESULTS)/final.odb
+	set -o pipefail; PORT_HOLD_DB=$(REC_RESULTS)/final.odb PORT_HOLD_SPEF=$(REC_FULL)/parasitics/CORNER.spef \
+	    PORT_HOLD_SDC=$(REC_FULL)/timing/func/FF/effective.sdc $(LAYOUT) scripts/port_hold.tcl 2>&1 \
+	    | grep -E '^(PORT|FAIL|port hold)'
