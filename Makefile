@@ -400,11 +400,12 @@ early: $(RESULTS)/6_repair.odb
 # SIGN-OFF, FULL
 
 # From a clean checkout this builds release 1.0 to its GDS, the ECO of release 1.1 on it and the new layout of
-# release 1.2, runs sign-off on the three configurations one after the other, then our own checks on the three
-# layouts. Each sign-off run takes about 40 minutes and up to 36 GB, so they cannot run side by side on a machine of
-# 47 GB, and no other large job should run beside them. Our checks run even where sign-off fails, and the target
-# fails if any of them does, unless it is listed by name in signoff/pending, where it counts as open. The checks of
-# the placement of release 1.0 run here, since CI places release 1.2.
+# release 1.2, runs sign-off on the three configurations, then our own checks on the three layouts. A sign-off run
+# takes about 40 minutes at four threads and peaked at 16 GB in run 017, so 1.0 and 1.1 run side by side and 1.2,
+# which ships, runs after them with the release bars (--release). No other large job should run beside them. Our
+# checks run even where sign-off fails, and the target fails if any of them does, unless it is listed by name in
+# signoff/pending, where it counts as open. The checks of the placement of release 1.0 run here, since CI places
+# release 1.2.
 SIGNOFF_CHECKS := check-clock-routed check-floorplan check-straps check-vt-final tech-check scan-flush-final xcheck-final \
     check-place check-vt exceptions scan-flush equivalence early
 SIGNOFF_ECO_CHECKS := eco-check-clock eco-check-vt eco-tech-check eco-scan-flush eco-xcheck equivalence-eco \
@@ -414,12 +415,13 @@ SIGNOFF_REC_CHECKS := rec-check-clock rec-check-floorplan rec-check-floorplan-tr
 
 signoff: $(RESULTS)/final.gds $(ECO_RESULTS)/final.gds $(REC_RESULTS)/final.gds
 	@mkdir -p $(BUILD)/signoff
-	signoff run signoff/dpc.toml -j 4 --out $(BUILD)/signoff/full > $(BUILD)/signoff/full.log 2>&1; \
-	    echo $$? > $(BUILD)/signoff/full.status
+	{ signoff run signoff/dpc.toml -j 4 --out $(BUILD)/signoff/full > $(BUILD)/signoff/full.log 2>&1; \
+	    echo $$? > $(BUILD)/signoff/full.status; } & \
+	{ signoff run $(ECO_CONFIG) -j 4 --out $(ECO_SIGNOFF) > $(ECO_SIGNOFF).log 2>&1; echo $$? > $(ECO_SIGNOFF).status; } & \
+	wait
 	@tail -1 $(BUILD)/signoff/full.log
-	signoff run $(ECO_CONFIG) -j 4 --out $(ECO_SIGNOFF) > $(ECO_SIGNOFF).log 2>&1; echo $$? > $(ECO_SIGNOFF).status
 	@tail -1 $(ECO_SIGNOFF).log
-	signoff run $(REC_CONFIG) -j 4 --out $(REC_FULL) > $(REC_FULL).log 2>&1; echo $$? > $(REC_FULL).status
+	signoff run $(REC_CONFIG) -j 4 --release --out $(REC_FULL) > $(REC_FULL).log 2>&1; echo $$? > $(REC_FULL).status
 	@tail -1 $(REC_FULL).log
 	@failed=0; \
 	for step in $(SIGNOFF_CHECKS) $(SIGNOFF_ECO_CHECKS) $(SIGNOFF_REC_CHECKS); do \

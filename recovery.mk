@@ -196,3 +196,11 @@ rec-port-hold: $(REC_RESULTS)/final.odb
 	set -o pipefail; PORT_HOLD_DB=$(REC_RESULTS)/final.odb PORT_HOLD_SPEF=$(REC_FULL)/parasitics/CORNER.spef \
 	    PORT_HOLD_SDC=$(REC_FULL)/timing/func/FF/effective.sdc $(LAYOUT) scripts/port_hold.tcl 2>&1 \
 	    | grep -E '^(PORT|FAIL|port hold)'
+
+# runs/017-routed.png: the routed layout of release 1.2 at a coarse scale, as runs/012-routed.png shows 1.1.
+.PHONY: recovery-picture
+recovery-picture: $(REC_RESULTS)/final.odb scripts/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(REC_RESULTS)/final.def PICTURE=$(BUILD)/recovery_routed.png PICTURE_RESOLUTION=0.45 \
+	    openroad -no_splash -exit scripts/picture.tcl > $(BUILD)/recovery_picture.log 2>&1 \
+	    || { tail -5 $(BUILD)/recovery_picture.log; exit 1; }
+	cp $(BUILD)/recovery_routed.png runs/017-routed.png

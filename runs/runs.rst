@@ -15,6 +15,10 @@ run stage reached                   WNS           TNS hold  overflow DRC      ce
 011 release 1.1, clean checkout     +54.8         0   +6.0  0        0        81,014 10,633 um² of cells, 60.5%
 012 ECO with clock-gate enables    +49.0         0   +4.3  0        0        80,995 10,632 um² of cells, 60.5%
 013 release 1.1, clean checkout     +49.0         0   +4.3  0        0        80,995 10,632 um² of cells, 60.5%
+014 1.0 and 1.1 rebuilt, checksums +49.0         0   +4.3  0        0        80,995 10,632 um² of cells, 60.5%
+015 release 1.2, first layout       +31.3 (ind.)  0   +5.0  0        0        76,807 10,219 um² of cells
+016 1.2, larger clock leaves        +28.4         0   +7.4  0        0        77,026 10,171 um² of cells
+017 release 1.2 signed off          +42.3         0   +7.6  0        0        76,712 10,152 um² of cells, 58.5%
 === =============================== ============= === ===== ======== ======== ====== ==========================
 
 DRC counts the router's violations; 4 (deck) are the sign-off deck's markers.
@@ -28,3 +32,8 @@ reset check on both final netlists was then open in ``signoff/pending``.
 Run 012 redid the ECO of release 1.1 with the second patch (the free lists' clock-gate enables) and recorded
 its figures; the reset check then passes on the ECO netlist and stays open on the frozen 1.0 netlist only. Run 013 built both
 releases from a clean checkout of 74a5c93 and passed both sign-offs and every own check but that one.
+
+Runs 014 to 017 belong to release 1.2. Run 014 rebuilt 1.0 and 1.1 after the build cache was lost and
+recorded the checksums of their final DEFs (``runs/frozen-layouts.sha256``). Runs 015 and 016 were the first
+layouts of 1.2; run 015's power run overlapped a rebuild, so its setup figure is indicative only (ind.). Run
+017 is the signed-off layout of 1.2, whose figures ``runs/signoff.csv`` holds under ``dpc-recovery``.

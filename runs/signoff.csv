@@ -47,3 +47,27 @@ dpc-eco_trigger,setup_slack_ns,0.049008
 dpc-eco_trigger,synth_cells,69438
 dpc-eco_trigger,timed_endpoints,43572
 dpc-eco_trigger,wire_length_um,656189
+dpc-recovery,bench_cycles,12873
+dpc-recovery,bench_deadlock_cycles,120
+dpc-recovery,bench_discard_restart_cycles,32
+dpc-recovery,bench_purge_pass_cycles,256
+dpc-recovery,bench_rel_rate_pct,100
+dpc-recovery,bench_req_rate_pct,100
+dpc-recovery,bench_stalled_discard_entries,8
+dpc-recovery,bench_ur_drain_cycles,104
+dpc-recovery,bench_ur_restart_cycles,24
+dpc-recovery,bench_workload_end_ns,3662
+dpc-recovery,bench_workload_start_ns,441
+dpc-recovery,cell_area_um2,10151.8
+dpc-recovery,core_area_um2,23977.5
+dpc-recovery,die_area_um2,25362.2
+dpc-recovery,excepted_endpoints,20396
+dpc-recovery,exceptions,20
+dpc-recovery,hold_slack_ns,0.007577
+dpc-recovery,max_delays_ns,11.111
+dpc-recovery,period_ns,1.111
+dpc-recovery,power_mw,65.8986
+dpc-recovery,setup_slack_ns,0.042262
+dpc-recovery,synth_cells,69438
+dpc-recovery,timed_endpoints,43516
+dpc-recovery,wire_length_um,662756
