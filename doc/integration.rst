@@ -341,3 +341,67 @@ group moved by 8.6 ps or less: the hold time of ``st*_req*`` at SS rose from
 to 434.0 ps, as wires beside the rerouted nets moved. Inside the block,
 setup at SS is +49.0 ps and hold at FF +4.3 ps (012), against +56.7 and
 +7.5 ps in 1.0.
+
+The figures above take each table at zero input transition (and 5 fF of
+load for outputs). ``scripts/compare_views.py``, which compares the models of
+two releases group by group, takes the largest entry of each table over the
+group's pins instead: there ``port_contain`` reads -69.4 / +61.7 ps setup and
+222.2 / 151.4 ps hold at SS for 1.0 / 1.1, and every other group moves by
+8.6 ps or less, as above.
+
+Release 1.2
+-----------
+
+Release 1.2 is the design of 1.1 laid out anew for area and power
+(``doc/plan.rst``, Release 1.2). Its RTL, ports, pin shapes, pin order,
+outline and macros are those of 1.1: ``signoff/dpc_recovery.toml`` holds
+ports, pins, pin order and outline to the final layout of 1.1 (frozen
+check, 017), and the abstract has the same pins. The interface is that of
+1.1; ``make views-recovery`` builds the views into ``build/views_recovery``
+with that interface specification as ``interface.rst``. Figures marked
+(017) come from run 017 (``runs/017-release-1.2.rst``).
+
+Everything inside is new: placement, clock tree, scan chains, repairs.
+So the timing at the pins changes, within the port budgets, which sign-off's
+checks of the 1.2 layout hold (017). Re-time the block with the views of
+1.2. Largest table entries over each group's pins
+(``scripts/compare_views.py``, 1.1 / 1.2, ps; 017):
+
+================== ====== ====================== ====================== ======================
+group              check  SS                     TT                     FF
+================== ====== ====================== ====================== ======================
+``st*_req_valid``  setup  210.5 / 295.4          141.6 / 197.5          99.9 / 138.5
+``st*_req_valid``  hold   235.1 / 167.2          185.9 / 138.6          160.8 / 123.5
+``st*_req_desc``   setup  263.8 / 296.0          177.0 / 197.8          130.7 / 140.7
+``st*_req_desc``   hold   257.1 / 210.4          195.6 / 166.0          164.7 / 144.2
+``st*_rel_valid``  setup  202.5 / 273.1          137.4 / 186.6          98.7 / 136.7
+``st*_rel_valid``  hold   224.1 / 181.8          177.1 / 147.1          154.4 / 128.9
+``port_contain``   setup  61.7 / 46.1            36.0 / 33.7            19.7 / 23.7
+``port_contain``   hold   151.4 / 198.1          122.0 / 158.1          111.8 / 135.9
+``cpl_desc``       late   857.5 / 678.2          604.7 / 477.6          462.9 / 366.0
+``cpl_desc``       early  404.0 / 361.3          304.9 / 270.9          248.2 / 219.8
+``port_block``     late   852.3 / 680.7          606.9 / 486.3          469.6 / 377.0
+``port_block``     early  387.1 / 342.3          292.3 / 256.9          238.4 / 209.1
+``rst_n``          setup  -81.6 / 60.8           -62.2 / 41.8           -51.6 / 24.8
+``scan_en`` (clk)  setup  205.8 / 600.7          154.0 / 416.4          128.0 / 307.1
+================== ====== ====================== ====================== ======================
+
+* The station inputs need up to 85 ps more setup time and up to 68 ps less
+  hold time: the hold margin of an input now rests on its port buffer, logic
+  and wire against the capture clock, with fewer hold cells ahead of the
+  registers (``scripts/port_hold.tcl``, ``doc/plan.rst``).
+* The outputs launch earlier: up to 179 ps earlier at the latest and 45 ps
+  at the earliest, so a receiver that met hold with 1.1 by less than that
+  must be checked again.
+* ``scan_en`` needs 600.7 ps of setup against ``clk`` at SS: the layout of
+  1.2 gives its tree the whole functional period in the flow's own mode,
+  since sign-off times it only in mode shift (10 ns, 4 ns for the outside).
+  At the top, time ``scan_en`` in mode shift as the block's ``dpc_shift.sdc``
+  does.
+* The models' ``minimum_period`` of ``clk`` at SS is 1117.7 ps (1.1:
+  1077.7 ps), on the views' own parasitics, which hold about 15% more
+  capacitance than sign-off's. Sign-off's setup slack at SS on its own
+  parasitics is positive (017); the top's flat timing decides.
+
+Every other group moved as the table of the full report shows
+(``compare_views.py build/views_eco/dpc_SS.lib build/views_recovery/dpc_SS.lib``).

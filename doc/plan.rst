@@ -523,3 +523,158 @@ tried beside their registers: the ``port_contain`` inputs then missed hold
 at FF by 9.4 ps, the shared decoder's net broke the slew limit at 39 pins,
 and the repair added 118 hold buffers, over the 160-cell target. They stay
 at the mean place of their nets, as in run 010.
+
+Release 1.2: area and power recovery
+------------------------------------
+
+Release 1.2 is the design of release 1.1, laid out anew from synthesis so
+that the next switch can take a smaller block of lower power as a drop-in.
+Its RTL is that of 1.1 exactly as ``make eco-source`` writes it, and its
+netlist is the synthesis of that RTL (``build/dpc_eco/synth``). It has the
+ports, pin shapes, pin order, outline and macros of 1.1, which the
+``[frozen]`` table of ``signoff/dpc_recovery.toml`` holds against the final
+layout of 1.1. The layout goes into ``build/dpc_recovery`` by stages of
+its own (``recovery.mk``), so the layouts of 1.0 and 1.1 still rebuild from
+their frozen scripts; ``make signoff`` compares their final DEFs with the
+checksums in ``runs/frozen-layouts.sha256``.
+
+Targets
+~~~~~~~
+
+The targets are measured against run 012 and derived from the classes of
+its cells (``scripts/cell_classes.py``; runs/014 gives the table and the
+power by class):
+
+=================================== ============== ==============================
+figure                              1.1 (run 012)  target for 1.2
+=================================== ============== ==============================
+placed standard cells (sign-off)    80,995         at most 77,000
+``cell_area_um2``                   10,631.7       at most 10,300
+``power_mw``, same workload window  67.43          at most 66.0
+setup slack at SS                   +49.0 ps       at least +20 ps
+hold slack, every corner            +4.3 ps at FF  at least 0 (locked limit)
+clock insertion and skew on ``clk`` 230.7-291.1,   at most 350 ps and 80 ps
+                                    60.4 ps
+=================================== ============== ==============================
+
+* Cells: 552 tie cells, one for each tied pin, of which 512 hold the write
+  masks of the banks high, can share a cell among neighbours (about 530
+  fewer). Of the 5,761 hold buffers, 2,555 sit on scan links between flops on
+  different clock leaves and 2,389 at the SRAM inputs. Chains stitched along
+  the leaves leave a few hundred of the first kind, and the kit's delay
+  cells need one cell where two to four buffers stood. Together these give
+  about 4,000 cells, 5% of the block: 77,000.
+* Area: the same cells take about 330 um² (hold buffers 483 um², tie cells
+  24 um², at 0.06 to 0.1 um² a cell), and recovery on paths with slack
+  takes some more: 10,300 um², 3% under 1.1.
+* Power: hold buffers and tie cells draw 1.0 mW in the workload, and the
+  clock tree 6.8 mW, the largest part that the layout can change (the macros,
+  42.0 mW, are clocked per access by the RTL; the registers draw 11.7 mW).
+  66.0 mW asks for 1.4 mW less, 2%.
+* Setup: 20 ps at SS stay as room for later ECOs; the rest may go to area
+  and power.
+
+How release 1.2 is laid out
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The stages up to placement repair are those of 1.0, with three settings that
+only the 1.2 build selects:
+
+* The delay cells HB1xp67 to HB4xp67 are free for hold repair. The rule of
+  1.0 that keeps fractional-drive cells out, for their crowded pins, names
+  the other *xp* cells one by one from the cell LEFs.
+* ``constraints/dpc_recovery.sdc`` reads ``constraints/dpc.sdc`` and, in the
+  flow's own mode only, gives ``scan_en`` the whole functional period: the
+  flow times it at the functional clock as a stand-in for mode shift, where
+  sign-off gives it 4 ns of a 10 ns period. With 500 ps taken for the
+  outside, as in 1.0, setup repair built about 600 buffers into the
+  ``scan_en`` tree.
+* The netlist is the synthesis of the 1.1 RTL.
+
+Then come stages of their own:
+
+1. ``flow/copy_pins.tcl``, right after the floorplan, gives every signal pin
+   the layer, shape and place that it has in the floorplan of 1.0, which 1.1
+   keeps. The pin placer of the floorplan stage places pins by the netlist's
+   connections, and for the netlist of 1.1 it moved 178 pins and changed the
+   order of three (run 017).
+2. ``flow/share_ties.tcl`` merges tie cells of one kind whose loads lie
+   within 10 um of a kept tie cell, and sets the merged nets dont_touch so
+   that later repairs keep them whole.
+3. ``flow/recovery_tree.tcl`` builds the tree of 1.0 (trunk, H-tree, taps,
+   gated nets built and balanced, macros on the register tree, taps
+   balanced) with register clusters of up to 64 sinks within 60 um at the
+   leaves, where the tree of 1.0 built about 20. It then runs
+   ``flow/scan_restitch.tcl``, which stitches the chains again along the
+   leaves: clk keeps chains 0 to 6 in seven slabs from west to east with
+   equal register counts, ring_clk chain 7; within a slab the leaves climb
+   the west half and come down the east half, and within a leaf the flops
+   follow strips of 5.4 um. A synchronizer's first stage stays directly
+   ahead of its second, and each chain keeps its scan ports on the south
+   edge and their port buffers.
+4. ``flow/recovery_cts.tcl`` repairs setup and hold after the tree with 5 ps
+   of hold in hand at every end. 1.0 kept 15 ps more at the SRAM inputs here
+   and 10 ps more at global route, for the difference between estimates and
+   extraction; those margins padded paths that met hold once extracted.
+   ``flow/recovery_global_route.tcl`` drops the second one as well.
+5. Detailed route and fill are those of 1.0.
+6. ``flow/recovery_final.tcl`` works on sign-off's own parasitics of the
+   filled layout, as the final stage of 1.0 does. It repairs setup only
+   where an end fails, then gives setup slack beyond 35 ps at SS back as
+   area and power (cells sized down or swapped to a slower threshold
+   voltage), pads hold only where an end misses 5 ps, and routes the
+   touched nets again.
+
+Hold plan
+~~~~~~~~~
+
+The 5,761 hold buffers of 1.1 served four classes (``scripts/cell_classes.py``
+on the final layout of 1.1): 2,585 on scan links, 2,389 at SRAM inputs, 367
+at register inputs and the rest at output ports and other loads. Each class
+has its cause, and release 1.2 treats it there:
+
+* Scan links: neighbours of a chain stitched by place before the tree sit on
+  different leaves, and in mode shift the later leaf's clock eats the link's
+  hold margin. Stitched along the leaves, the clk chains change leaf 45 to
+  69 times in 1,461 or 1,462 links, and 214 cells remain on scan inputs
+  (017).
+* SRAM inputs: the macros need 50 ps of hold and are clocked in the same
+  window as the registers. The extra 15 ps (tree stage) and 10 ps (global
+  route) of 1.0 padded paths that met hold once extracted; without them,
+  and with one delay cell where two to four buffers stood, 921 cells remain
+  (017). The write data of the banks take most of them (557).
+* Skew between taps and leaves: the tap balancing of 1.0 stays; the larger
+  leaves hold the skew at 59.3 ps at SS (60.4 in 1.1).
+* Input ports: each port budget counts from a reference register's clock
+  pin at the mean arrival of the tree, with an early input delay of 0. An
+  input then meets hold by its port buffer, the logic ahead of its register
+  and the wire, against a capture clock that comes up to about 30 ps after
+  the reference. ``make rec-port-hold`` prints the worst end of each group
+  and these parts; in run 017 every group met hold by 15.5 ps or more on
+  sign-off's parasitics (without the on-chip variation), and only the worst
+  path of ``st*_req_desc`` had a hold cell. Sign-off's worst hold end at FF
+  is inside the block (+7.6 ps).
+
+Results
+~~~~~~~
+
+Run 017 (``runs/017-release-1.2.rst``) meets every target: 76,712 placed
+cells, 10,151.8 um² of cells, 65.90 mW, setup +42.3 ps at SS, hold +7.6 ps
+at FF, clock insertion 229.6 to 288.9 ps and skew 59.3 ps at SS. Power by
+class, 1.1 and 1.2: the clock tree went from 6.76 to 5.99 mW, the hold
+buffers from 0.97 to 0.41 mW; the registers (11.7 mW) and the macros
+(42.0 mW, clocked per access by the RTL) stayed. The power target is met
+by 0.1 mW only: the registers and macros, four fifths of the power, are not
+the layout's to change, and a further step would be an RTL change (more
+clock gating), which release 1.2 does not make.
+
+Three trials led there (runs 015 and 016):
+
+1. The first layout (015) met the cell and area targets, but its clock tree
+   had 896 cells (745 in 1.1) and drew 7.8 mW, so power rose to 67.55 mW.
+2. Leaves of up to 64 registers within 60 um (016) took the tree to 623
+   cells and power to 65.99 mW, but setup repair rebuilt more cones for the
+   slower leaf edges, and the ``scan_en`` tree held 1,076 cells: 77,026
+   placed cells, 26 over.
+3. ``scan_en`` with the whole functional period in the flow's own mode
+   (017) took the ``scan_en`` tree to 735 cells and the clock tree to 576.

@@ -13,8 +13,10 @@ sections of both DEFs are identical).
 Stage lines::
 
   PINS copied 746 of 746 from build/dpc/2_floorplan.def
-  TIE cells kept 17 (552 before)
-  SCAN chain 0 length 1462 ... chain 7 length 113
+  TIE cells kept 17, removed 535, loads within 10.0 um
+  SCAN old links removed, with 6 buffers that served only them
+  SCAN chain 0 to 6: 1,461 or 1,462 registers, 45 to 69 leaf changes; chain 7: 113 registers, 5 changes
+  tree: 570 buffers created, no delay buffer ahead of the taps
   signoff slack run on 10_fill: setup_slack_ns=0.089422 hold_slack_ns=0.007497
   TIMING recovered ss setup wns 35.8 (router's timing on sign-off's parasitics)
   FINAL hold repair not needed: worst hold 5.9 ps

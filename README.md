@@ -11,30 +11,36 @@ seven-metal stack (M1 to M7) at 900 MHz, with twelve SRAM macros.
 
 ![floorplan: macros, station bands, pins and straps](doc/floorplan.png)
 
-**Status.** Release 1.1 is the current release. It adds the software
-containment trigger (register `TRIGGER`) and makes the free lists' clock
-gates open for a purge pass only on a live log record, both as a functional
-ECO on the routed layout of release 1.0. Both configurations,
-`signoff/dpc.toml` (1.0) and `signoff/dpc_eco_trigger.toml` (1.1), print
-SIGNOFF PASS from one `make signoff` on a clean checkout (run 013), and
-every own check on the layout of 1.1 passes there. Release 1.0 is not
-signed off in full: the four-state reset check fails on its routed netlist
-(`cpl_valid` turns unknown when a purge pass reads log words that were
-never written), and its RTL is frozen, so the fix lives in 1.1 only. That
-row stands in `signoff/pending` with the cause. The IR figures rest on the
-SRAM power that the specification gives and are estimates.
+**Status.** Release 1.2 is the current release. It is the design of 1.1
+laid out anew for area and power: same RTL, ports, pins, outline and macros
+as 1.1, with tie cells shared, the scan chains stitched along the clock
+leaves, delay cells for hold, larger clock leaves and recovery of spare setup
+slack (76,712 placed cells, 10,151.8 um² and 65.90 mW in the workload, against 80,995, 10,631.7 and 67.43 for 1.1). `signoff/dpc_recovery.toml` prints SIGNOFF PASS on it (run 017, work tree, figures recorded), and every own check on its layout passes. The same clean-checkout `make signoff` that should repeat 1.0, 1.1 and 1.2 (1.2 with `--release`) is run 018; its outcome is in `runs/018-release-1.2.rst`. Releases 1.0 and 1.1 still rebuild from
+their frozen scripts, and `make signoff` compares their final DEFs with the
+checksums of run 014. Release 1.1 added the software containment trigger
+(register `TRIGGER`) and made the free lists' clock gates open for a purge
+pass only on a live log record, as a functional ECO on the routed layout of
+release 1.0; run 013 signed off 1.0 and 1.1 from one `make signoff` on a
+clean checkout. Release 1.0 is not signed off in full: the four-state reset
+check fails on its routed netlist (`cpl_valid` turns unknown when a purge
+pass reads log words that were never written), and its RTL is frozen, so
+the fix lives in 1.1 and 1.2 only. That row stands in `signoff/pending`
+with the cause. The IR and power figures rest on the SRAM power that the
+specification gives and are estimates.
 
 | release | commit | sign-off run | what changed |
 |---|---|---|---|
 | 1.0 | 87b5d9d (layout), 3a5c9f1 (documents) | runs/008, runs/009 (clean checkout, also `--release`) | first release |
 | 1.1 | 74a5c93 (layout, record and sign-off) | runs/012, runs/013 (clean checkout, both configurations) | register `TRIGGER` (`eco/trigger.patch`) and the free lists' clock-gate enables (`eco/purge_gate.patch`) by functional ECO, 61 cells added, 53 removed, no pin or port change |
 | 1.1, first layout (superseded) | 37ab33f | runs/010, runs/011 | register `TRIGGER` alone; the reset check failed on its netlist |
+| 1.2 | 80b9397 (layout of the flow of 801bafb, record) | runs/017, runs/018 (clean checkout, three configurations, 1.2 with `--release`) | the 1.1 design laid out anew: shared tie cells, scan chains along the clock leaves, delay cells for hold, larger clock leaves, `scan_en` timed over the whole period in the flow, recovery of spare setup slack; same RTL, ports, pins, outline and macros as 1.1 |
 
 RTL freeze: the RTL of commit e2cea79 is frozen. The three changes since
 then are listed with their reasons in `doc/plan.rst` (RTL freeze). The RTL
-of release 1.1 is that RTL with `eco/trigger.patch` and
+of releases 1.1 and 1.2 is that RTL with `eco/trigger.patch` and
 `eco/purge_gate.patch` applied, which `make eco-source` writes to
-`build/eco/src`.
+`build/eco/src`. From release 1.2 on, the testbench (`tb/`, `design.json`
+and `eco/trigger.patch`) is locked.
 
 ## Targets and results
 
@@ -42,34 +48,39 @@ Figures of release 1.0 come from run 008 (commit df7296a), which run 009
 matched exactly. Figures of release 1.1 come from run 012 in the work tree
 (flow of commit 4d10093, record committed in 74a5c93), and run 013
 repeated every recorded figure from a clean checkout of commit 74a5c93.
-Where a cell names another run, the figure comes from that run.
+Figures of release 1.2 come from run 017 in the work tree (flow of commit
+801bafb, record committed in 80b9397). Where a cell names another run, the
+figure comes from that run.
 
-| target | limit | 1.0 (runs/008) | 1.1 (runs/012) |
-|---|---|---|---|
-| core clock at SS, 5% OCV, 30 ps setup uncertainty | setup slack >= 0 | +56.7 ps at SS (+230 TT, +305 FF), TNS 0 | +49.0 ps at SS (+231 TT, +305 FF), TNS 0 |
-| hold at every corner, 8 ps uncertainty | hold slack >= 0 | +7.5 ps at FF, +11.9 TT, +18.2 SS | +4.3 ps at FF, +8.1 TT, +11.1 SS |
-| clock insertion delay on `clk` | at most 350 ps | 229.9 to 289.9 ps at SS | 230.7 to 291.1 ps at SS, tree unchanged (frozen check) |
-| clock skew on `clk` | at most 80 ps | 60.0 ps at SS, 44.7 ps at FF | 60.4 ps at SS, 45.1 ps at FF |
-| port budgets, driver, load, derates | as specified | sdc, constrained, exceptions and clocks checks pass | the same checks pass |
-| timing exceptions in mode func | none over a timed functional path | 83 excepted endpoints, all at the synchronizers, crossings and scan ports (`make exceptions`, runs/007) | constraints unchanged; 20,424 excepted endpoints in sign-off, as in 1.0 |
-| outline | die at most 25,400 um² | 130.464 x 194.400 um, 25,362 um² | unchanged (frozen check) |
-| layers | M1 to M7 only, nothing above M7 in the GDS | technology and GDS checks pass; LVS passes | LVS passes |
-| grid straps | at most 30% of M6 and M7 tracks | M6 29.7%, M7 29.9% (M3 10.4%, M4 29.6%) | grid unchanged |
-| Vt mix | SLVT at most 32% of cells | 1.6% SLVT | 1.6% SLVT |
-| static IR drop per rail, fed at the edges | at most 3% | 2.06% VDD, 1.98% VSS (estimate) | 2.06% VDD, 1.98% VSS (estimate) |
-| DRC | no marker | 0 markers in the checked windows | 0 markers in the checked windows |
-| equivalence, own step | proved | RTL = synthesis = placed netlist, 33 s | patched RTL = its synthesis = ECO netlist (runs/012, runs/013) |
-| ECO size | at most 160 cells added, 1,200 nets rerouted (`doc/plan.rst`) | n/a | 61 cells added, 53 removed, 0 moved, 788 nets rerouted |
-| request and release rate per station | 100% | 100% and 100% | 100% and 100% |
-| block of a triggered port | within 4 cycles | 2 cycles (bench `test=contain`) | 2 cycles from the pin, 1 cycle from the `TRIGGER` write (bench `test=ring,trigger`) |
-| propagation | one cycle per step | one cycle per step over a 15-step chain | also from a `TRIGGER` write, over an 8-step chain |
-| full purge pass | 256 cycles | 256 cycles | 256 cycles |
-| size | about 50,000 placed instances in the first plan; corrected estimate at 40 entries about 70,000 synthesized and 81,000 placed | 69,532 synthesized, 80,987 placed: meets the corrected estimate, misses the first plan by 62% | 69,438 synthesized (the patched RTL), 80,995 placed |
-| coverage | 90% of lines and branches | 99.26% lines, 98.9% branches | 99.26% lines, 98.9% branches |
-| mutants | 85% of all, 70% of control | 28 of 30, 17 of 20 | 27 of 30, 17 of 20 |
-| power, workload window | none | 67.4 mW | 67.4 mW |
-| four-state reset check, routed netlist | no control output unknown after reset | fails: `cpl_valid` unknown from cycle 382 (open, since the RTL of 1.0 is frozen; runs/011, runs/013) | passes: no control output unknown in 627 cycles (runs/012, runs/013) |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks; from a clean checkout 29 checks, also with `--release` | SIGNOFF PASS, 29 checks (runs/012), and from the same clean `make signoff` that passed 1.0 again (runs/013); 30 checks with `--release` on the layout of run 012 |
+| target | limit | 1.0 (runs/008) | 1.1 (runs/012) | 1.2 (runs/017) |
+|---|---|---|---|---|
+| core clock at SS, 5% OCV, 30 ps setup uncertainty | setup slack >= 0; 1.2: at least +20 ps kept | +56.7 ps at SS (+230 TT, +305 FF), TNS 0 | +49.0 ps at SS (+231 TT, +305 FF), TNS 0 | +42.3 ps at SS (+209 TT, +298 FF), TNS 0 |
+| hold at every corner, 8 ps uncertainty | hold slack >= 0 | +7.5 ps at FF, +11.9 TT, +18.2 SS | +4.3 ps at FF, +8.1 TT, +11.1 SS | +7.6 ps at FF, +15.2 TT, +22.5 SS |
+| clock insertion delay on `clk` | at most 350 ps | 229.9 to 289.9 ps at SS | 230.7 to 291.1 ps at SS, tree unchanged (frozen check) | 229.6 to 288.9 ps at SS, new tree with leaves of up to 64 registers |
+| clock skew on `clk` | at most 80 ps | 60.0 ps at SS, 44.7 ps at FF | 60.4 ps at SS, 45.1 ps at FF | 59.3 ps at SS, 41.6 ps at FF |
+| port budgets, driver, load, derates | as specified | sdc, constrained, exceptions and clocks checks pass | the same checks pass | the same checks pass; timing at the pins changed (`doc/integration.rst`) |
+| timing exceptions in mode func | none over a timed functional path | 83 excepted endpoints, all at the synchronizers, crossings and scan ports (`make exceptions`, runs/007) | constraints unchanged; 20,424 excepted endpoints in sign-off, as in 1.0 | constraints unchanged; 20,396 excepted endpoints in sign-off |
+| outline and pins | die at most 25,400 um²; 1.2: pins, pin order and outline of 1.1 | 130.464 x 194.400 um, 25,362 um² | unchanged (frozen check) | unchanged (frozen check against the final layout of 1.1) |
+| layers | M1 to M7 only, nothing above M7 in the GDS | technology and GDS checks pass; LVS passes | LVS passes | technology and GDS checks pass; LVS passes |
+| grid straps | at most 30% of M6 and M7 tracks | M6 29.7%, M7 29.9% (M3 10.4%, M4 29.6%) | grid unchanged | same grid script, strap check passes |
+| Vt mix | SLVT at most 32% of cells | 1.6% SLVT | 1.6% SLVT | 1.1% SLVT |
+| static IR drop per rail, fed at the edges | at most 3% | 2.06% VDD, 1.98% VSS (estimate) | 2.06% VDD, 1.98% VSS (estimate) | 1.96% (estimate) |
+| DRC | no marker | 0 markers in the checked windows | 0 markers in the checked windows | 0 markers in the checked windows |
+| equivalence, own step | proved | RTL = synthesis = placed netlist, 33 s | patched RTL = its synthesis = ECO netlist (runs/012, runs/013) | RTL of 1.1 = its synthesis = final netlist of 1.2, 42 s |
+| ECO size | at most 160 cells added, 1,200 nets rerouted (`doc/plan.rst`) | n/a | 61 cells added, 53 removed, 0 moved, 788 nets rerouted | n/a (new layout) |
+| placed standard cells | 1.2: at most 77,000 (`doc/plan.rst`) | 80,987 | 80,995 | 76,712 |
+| cell area | 1.2: at most 10,300 um² | 10,631 um² | 10,631.7 um² | 10,151.8 um² |
+| power, workload window | 1.2: at most 66.0 mW | 67.4 mW | 67.43 mW | 65.90 mW (estimate: SRAM power as the specification states it) |
+| request and release rate per station | 100% | 100% and 100% | 100% and 100% | 100% and 100% |
+| block of a triggered port | within 4 cycles | 2 cycles (bench `test=contain`) | 2 cycles from the pin, 1 cycle from the `TRIGGER` write (bench `test=ring,trigger`) | as 1.1 (same RTL and locked bench) |
+| propagation | one cycle per step | one cycle per step over a 15-step chain | also from a `TRIGGER` write, over an 8-step chain | as 1.1 |
+| full purge pass | 256 cycles | 256 cycles | 256 cycles | 256 cycles |
+| size | about 50,000 placed instances in the first plan; corrected estimate at 40 entries about 70,000 synthesized and 81,000 placed | 69,532 synthesized, 80,987 placed: meets the corrected estimate, misses the first plan by 62% | 69,438 synthesized (the patched RTL), 80,995 placed | 69,438 synthesized, 76,712 placed: misses the first plan by 53% |
+| coverage | 90% of lines and branches | 99.26% lines, 98.9% branches | 99.26% lines, 98.9% branches | 99.26% lines, 98.9% branches |
+| mutants | 85% of all, 70% of control | 28 of 30, 17 of 20 | 27 of 30, 17 of 20 | 27 of 30, 17 of 20 |
+| four-state reset check, routed netlist | no control output unknown after reset | fails: `cpl_valid` unknown from cycle 382 (open, since the RTL of 1.0 is frozen; runs/011, runs/013) | passes: no control output unknown in 627 cycles (runs/012, runs/013) | passes: no control output unknown in 627 cycles |
+| scan | every chain flushes | 8 chains | the chains of 1.0 | 8 chains, stitched along the clock leaves, balanced (1,461 or 1,462 registers on clk) |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks; from a clean checkout 29 checks, also with `--release` | SIGNOFF PASS, 29 checks (runs/012), and from the same clean `make signoff` that passed 1.0 again (runs/013); 30 checks with `--release` on the layout of run 012 | SIGNOFF PASS, 29 checks (runs/017); clean checkout with `--release`: runs/018 |
 
 ## Using it
 
@@ -83,11 +94,12 @@ checks pass.
 
 | command | what it does |
 |---|---|
-| `make ci` | function sign-off checks (lock, design, bench, coverage, mutants) on the patched RTL of 1.1 (those of the frozen 1.0 RTL run in `make signoff`), synthesis, flow through placement with its checks, equivalence of the placed netlist, early sign-off, floorplan, strap and Vt checks, the four-state reset check on the RTL and the scan flush |
-| `make place` | synthesis to placed and repaired database in `build/dpc/` |
+| `make ci` | function sign-off checks (lock, design, bench, coverage, mutants) on the RTL of 1.1 and 1.2 (those of the frozen 1.0 RTL run in `make signoff`), the layout of 1.2 through placement with its checks (placed design, floorplan, straps, Vt, exceptions, reset check and scan flush on the placed netlist, equivalence), early sign-off on it, and the self-tests of the own checks on the placement of 1.0 |
+| `make recovery` | the layout of release 1.2, from the synthesis of the 1.1 RTL to its GDS in `build/dpc_recovery/` |
+| `make place` | synthesis to placed and repaired database of release 1.0 in `build/dpc/` |
 | `make eco-trigger` | the ECO of release 1.1 on the final layout of 1.0, to its GDS in `build/dpc_eco/` |
-| `make signoff` | both layouts to GDS, the full sign-off run on both configurations, and our own checks on both |
-| `make views`, `make views-eco` | hand-off views of 1.0 in `build/views/`, or of 1.1 in `build/views_eco/`, with their checks and the model comparison (after `make signoff`) |
+| `make signoff` | the three layouts to GDS, the full sign-off run on the three configurations (1.2 with `--release`), the checksums of the 1.0 and 1.1 DEFs, and our own checks on all three |
+| `make views`, `make views-eco`, `make views-recovery` | hand-off views of 1.0, 1.1 or 1.2 in `build/views/`, `build/views_eco/` or `build/views_recovery/`, each with the interface specification of its release, their checks and the model comparison (after `make signoff`) |
 | `make exceptions` | endpoints under each timing exception, by mode |
 | `make model` | the Murphi protocol models (outside CI) |
 
@@ -95,27 +107,36 @@ checks pass.
 flat, so it needs no flat timing across a hierarchy.
 
 Our own checks beside the sign-off command: the scan flush through every
-chain (`make scan-flush`, and on the final netlists `scan-flush-final` and
-`eco-scan-flush`), the four-state reset check on the RTL (`make xcheck`)
-and on the final netlists (`xcheck-final`, `eco-xcheck`), clock insertion
-and skew (`make check-clock-routed`, `eco-check-clock`), the floorplan and
-scan targets (`make check-floorplan`), the strap share (`make
-check-straps`), the Vt share (`make check-vt`, `check-vt-final`,
-`eco-check-vt`), the seven-layer checks (`make tech-check`,
-`eco-tech-check`), the timing exceptions (`make exceptions`), the
-equivalence chains (`make equivalence`, `make equivalence-eco`), the
-rewiring of the ECO (`make eco-rewire-selftest`) and the checks of the
-hand-off views. Each has been seen to fail on a bad input.
-`make signoff` runs those on the final layouts. A check listed by name in
-`signoff/pending` runs there too and counts as open; today that is the
-reset check on the final netlist of 1.0.
+chain (`make scan-flush`, and on the final netlists `scan-flush-final`,
+`eco-scan-flush` and `rec-scan-flush`), the four-state reset check on the
+RTL (`make xcheck`) and on the final netlists (`xcheck-final`,
+`eco-xcheck`, `rec-xcheck`), clock insertion and skew
+(`make check-clock-routed`, `eco-check-clock`, `rec-check-clock`), the
+floorplan and scan targets (`make check-floorplan`, `rec-check-floorplan`,
+and on the chains stitched again in 1.2 `rec-check-floorplan-tree`), the
+strap share (`make check-straps`, `rec-check-straps`), the Vt share
+(`make check-vt`, `check-vt-final`, `eco-check-vt`, `rec-check-vt`), the
+seven-layer checks (`make tech-check`, `eco-tech-check`, `rec-tech-check`),
+the timing exceptions (`make exceptions`, `rec-exceptions`), the
+equivalence chains (`make equivalence`, `equivalence-eco`,
+`equivalence-recovery`), the rewiring of the ECO (`make
+eco-rewire-selftest`), the checksums of the frozen layouts of 1.0 and 1.1
+(`make check-frozen-layouts`) and the checks of the hand-off views. Each
+has been seen to fail on a bad input. `make signoff` runs those on the
+final layouts. A check listed by name in `signoff/pending` runs there too
+and counts as open; today that is the reset check on the final netlist of
+1.0. Reports that judge nothing: cells and power by class
+(`scripts/cell_classes.py`), the models of two releases compared at the
+pins (`scripts/compare_views.py`) and the hold margin of each input port
+group (`make rec-port-hold`).
 
 ## Documents
 
 - `doc/plan.rst`: the design plan and specification of the inside.
 - `doc/interface.rst`: ports, descriptors, registers, behaviour and resets
-  of release 1.0. `eco/trigger.patch` changes it for release 1.1 (register
-  `TRIGGER`); `eco/purge_gate.patch` changes only the RTL inside.
+  of release 1.0. `eco/trigger.patch` changes it for releases 1.1 and 1.2
+  (register `TRIGGER`); `eco/purge_gate.patch` changes only the RTL inside.
+  The views of each release carry its own copy as `interface.rst`.
 - `doc/integration.rst`: notes for the chip integrator.
 - `doc/design_review.rst`: the review findings and what covers each.
 - `runs/`: the table of runs and a record of each run that decided something.
