@@ -224,15 +224,15 @@ it had no RTL review of its own.
    * - RV-1
      - ``runs/runs.rst`` said that ``runs/signoff.csv`` held run 010's figures for ``dpc-eco_trigger``, but commit 74a5c93 recorded those of run 012.
      - The text names both runs and the commit.
-     - ``runs/runs.rst``; the record check of ``dpc-eco_trigger`` (runs 013, 014)
+     - ``runs/runs.rst``; the record check of ``dpc-eco_trigger`` (run 013)
    * - RV-2
      - The checked-in ``doc/interface.rst`` describes release 1.0, so an integrator found register ``TRIGGER`` only inside ``eco/trigger.patch``.
      - Each release's views carry the interface specification of that release as ``interface.rst`` (``make views``, ``make views-eco``, ``make views-recovery``); ``doc/integration.rst`` says where.
      - the views of 1.2 (run 017)
    * - RV-3
      - Hold at FF was +4.3 ps in 1.1, at an input-port end, and the record said only that nearby wires moved.
-     - The hold plan of release 1.2 (``doc/plan.rst``): hold cells by end and source, the SRAM margins dropped, the chains stitched along the leaves, and the margin of each input port group from its reference register, port buffer and logic against the capture latency (``scripts/port_hold.tcl``).
-     - runs 015 to 017
+     - The hold plan of release 1.2 (``doc/plan.rst``): hold cells by end and source, the SRAM margins dropped, the chains stitched along the leaves, and the margin of each input port group from its reference register, port buffer and logic against the capture latency (``make rec-port-hold``). Sign-off's worst hold end at FF is still an input port in 1.2 (``ring_in_frame[32]``, +7.6 ps), with the cause of its margin stated.
+     - runs 015 to 017; the input margin is explained, not raised
    * - RV-4
      - Mutant survivor 30 (the pending-write fold, source 3 to destination 1) still has no better test.
      - None: the bench is locked from release 1.2 on. The survivor stays listed as a known weakness of the bench.

@@ -387,21 +387,27 @@ group              check  SS                     TT                     FF
 ================== ====== ====================== ====================== ======================
 
 * The station inputs need up to 85 ps more setup time and up to 68 ps less
-  hold time: the hold margin of an input now rests on its port buffer, logic
-  and wire against the capture clock, with fewer hold cells ahead of the
-  registers (``scripts/port_hold.tcl``, ``doc/plan.rst``).
-* The outputs launch earlier: up to 179 ps earlier at the latest and 45 ps
-  at the earliest, so a receiver that met hold with 1.1 by less than that
-  must be checked again.
+  hold time: their capture registers sit on new leaves of a new tree, behind
+  new port buffers and wires (``make rec-port-hold``, ``doc/plan.rst``).
+* Clock to output moves both ways. The core outputs come earlier, at the
+  latest by up to 179 ps and at the earliest by up to 65 ps
+  (``st*_purge_valid``); some come later: ``cpl_valid`` early +37.7 ps, and
+  on ``ring_clk`` ``ring_out_frame`` late +39.2 ps, ``ring_out_valid``
+  early +43.6 ps and ``scan_out[7]`` early +58.4 ps (SS). A receiver that
+  met hold or setup with 1.1 by less than these changes must be checked
+  again.
 * ``scan_en`` needs 600.7 ps of setup against ``clk`` at SS: the layout of
   1.2 gives its tree the whole functional period in the flow's own mode,
   since sign-off times it only in mode shift (10 ns, 4 ns for the outside).
   At the top, time ``scan_en`` in mode shift as the block's ``dpc_shift.sdc``
   does.
-* The models' ``minimum_period`` of ``clk`` at SS is 1117.7 ps (1.1:
-  1077.7 ps), on the views' own parasitics, which hold about 15% more
-  capacitance than sign-off's. Sign-off's setup slack at SS on its own
-  parasitics is positive (017); the top's flat timing decides.
+* The models' ``minimum_period`` of ``clk`` at SS is 1117.7 ps, above the
+  1,111 ps period (1.1: 1077.7 ps, below it). The models rest on the views'
+  own parasitics, which hold about 15% more capacitance than sign-off's
+  (138.6 against 120.0 pF); on sign-off's parasitics, setup at SS is
+  +42.3 ps with 30 ps of uncertainty (017). Which one the top believes
+  matters: the top's flat timing on the block's SPEF should decide, and
+  this stands as an open item of the views.
 
 Every other group moved as the table of the full report shows
 (``compare_views.py build/views_eco/dpc_SS.lib build/views_recovery/dpc_SS.lib``).

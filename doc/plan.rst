@@ -559,12 +559,13 @@ clock insertion and skew on ``clk`` 230.7-291.1,   at most 350 ps and 80 ps
 
 * Cells: 552 tie cells, one for each tied pin, of which 512 hold the write
   masks of the banks high, can share a cell among neighbours (about 530
-  fewer). Of the 5,761 hold buffers, 2,555 sit on scan links between flops on
-  different clock leaves and 2,389 at the SRAM inputs. Chains stitched along
+  fewer). Of the 5,761 hold buffers, 2,585 end on scan inputs, mostly on
+  links between flops on different clock leaves, and 2,389 at the SRAM
+  inputs. Chains stitched along
   the leaves leave a few hundred of the first kind, and the kit's delay
   cells need one cell where two to four buffers stood. Together these give
   about 4,000 cells, 5% of the block: 77,000.
-* Area: the same cells take about 330 um² (hold buffers 483 um², tie cells
+* Area: the same cells take about 330 um² (hold buffers 481 um², tie cells
   24 um², at 0.06 to 0.1 um² a cell), and recovery on paths with slack
   takes some more: 10,300 um², 3% under 1.1.
 * Power: hold buffers and tie cells draw 1.0 mW in the workload, and the
@@ -629,8 +630,9 @@ Hold plan
 ~~~~~~~~~
 
 The 5,761 hold buffers of 1.1 served four classes (``scripts/cell_classes.py``
-on the final layout of 1.1): 2,585 on scan links, 2,389 at SRAM inputs, 367
-at register inputs and the rest at output ports and other loads. Each class
+on the final layout of 1.1): 2,585 ending on scan inputs, 2,389 at SRAM
+inputs, 339 at register inputs, 142 at output ports and the rest at other
+loads or several kinds of end. Each class
 has its cause, and release 1.2 treats it there:
 
 * Scan links: neighbours of a chain stitched by place before the tree sit on
@@ -649,18 +651,26 @@ has its cause, and release 1.2 treats it there:
   pin at the mean arrival of the tree, with an early input delay of 0. An
   input then meets hold by its port buffer, the logic ahead of its register
   and the wire, against a capture clock that comes up to about 30 ps after
-  the reference. ``make rec-port-hold`` prints the worst end of each group
-  and these parts; in run 017 every group met hold by 15.5 ps or more on
-  sign-off's parasitics (without the on-chip variation), and only the worst
-  path of ``st*_req_desc`` had a hold cell. Sign-off's worst hold end at FF
-  is inside the block (+7.6 ps).
+  the reference, and hold cells pad what that leaves short (177 cells on
+  input-port chains in run 017, 105 in 1.1). ``make rec-port-hold`` prints
+  the worst end of each group and these parts. It reads sign-off's
+  parasitics and constraints but not its on-chip variation, so its slacks
+  stand about 8 ps above sign-off's. Sign-off's worst hold end at FF is
+  still an input port: ``ring_in_frame[32]`` to ``u_ring.cross_addr[0]``,
+  +7.6 ps (017), a ring input on ``ring_clk`` with no hold cell. Its
+  capture clock comes with the reference, and its port buffer, logic and
+  wire (28.0 ps past the reference) cover the 8 ps of uncertainty and the
+  register's hold time (``rec-port-hold``: arrival 76.2 ps, required
+  60.7 ps, without the variation). The station inputs' worst end is
+  ``st3_req_desc[0]`` with one hold cell of 17.4 ps.
 
 Results
 ~~~~~~~
 
 Run 017 (``runs/017-release-1.2.rst``) meets every target: 76,712 placed
 cells, 10,151.8 um² of cells, 65.90 mW, setup +42.3 ps at SS, hold +7.6 ps
-at FF, clock insertion 229.6 to 288.9 ps and skew 59.3 ps at SS. Power by
+at FF, clock insertion 229.6 to 288.9 ps and skew 59.3 ps at SS
+(``make rec-check-clock``). Power by
 class, 1.1 and 1.2: the clock tree went from 6.76 to 5.99 mW, the hold
 buffers from 0.97 to 0.41 mW; the registers (11.7 mW) and the macros
 (42.0 mW, clocked per access by the RTL) stayed. The power target is met

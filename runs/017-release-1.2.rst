@@ -36,7 +36,8 @@ work tree, 38 minutes (excerpt)::
   figures: cell_area_um2=10152 power_mw=65.899 period_ns=1.111 setup_slack_ns=0.042262 hold_slack_ns=0.007577
   SIGNOFF PASS dpc-recovery: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
 
-Its memory peaked at 16.1 GB (sampled every 10 s). The figures are recorded
+Its memory peaked at 16.1 GB in samples every 10 s over its last 20
+minutes (the first 18 minutes were not sampled). The figures are recorded
 in ``runs/signoff.csv`` under ``dpc-recovery``.
 
 Targets of release 1.2 (``doc/plan.rst``)::
@@ -77,34 +78,49 @@ come on top)::
   SRAM macros, Liberty                     12          12      25.995      26.011
   all, with the stated 16.0 mW                                 67.431      65.899
 
-Own checks on the final layout (``make`` targets, at four threads)::
+Own checks on the layout of 1.2 (``make`` targets at four threads; the
+floorplan checks read the placed and the tree databases, the strap check
+the grid, the rest the final layout; ``rec-check-clock``, ``rec-port-hold``
+and ``rec-exceptions`` ran at two threads after the others, with their
+logs kept)::
 
-=== rec-check-floorplan passed
-=== rec-check-floorplan-tree passed
-=== rec-check-straps passed
-=== rec-check-vt passed
-=== rec-tech-check passed
-=== rec-scan-flush passed
-=== rec-xcheck passed
-=== equivalence-recovery passed
-=== check-frozen-layouts passed
-=== check-frozen-layouts-selftest passed
-  rec-check-clock passed: insertion 229.6 to 288.9 ps, skew 59.3 ps at SS (41.6 ps at FF)
-  views-recovery: model comparison passed; compare_views.py 1.1 / 1.2: same 746 pins and arcs
+  === rec-check-floorplan passed
+  === rec-check-floorplan-tree passed
+  === rec-check-straps passed
+  === rec-check-vt passed
+  === rec-tech-check passed
+  === rec-scan-flush passed
+  === rec-xcheck passed
+  === equivalence-recovery passed
+  === check-frozen-layouts passed
+  === check-frozen-layouts-selftest passed
+  === rec-check-clock passed (insertion 229.6 to 288.9 ps, skew 59.3 ps at SS, 41.6 ps at FF)
+  === rec-port-hold passed (a report: every input group reported)
+  === rec-exceptions passed
+  === views-recovery passed (model comparison passed; compare_views.py 1.1 / 1.2: same 746 pins and arcs)
 
 Hold at the input ports (``make rec-port-hold``, on this run's parasitics
 and its effective constraints of mode func at FF, without the on-chip
-variation, so a few ps above sign-off's figures): every group meets hold
-with 15.5 ps or more. The station inputs get their margin from the port
+variation, so about 8 ps above sign-off's figures): every group meets hold,
+by 15.5 ps or more there::
+
+  PORT ring_in_frame    ports  48 worst ring_in_frame[32] to u_ring.cross_addr[0] slack 15.5 ps: arrival 76.2 (input 48.2, hold cells 0) required 60.7
+  PORT stN_rel_desc     ports 160 worst st3_rel_desc[28]  to ...rel_slot[0][28]    slack 19.1 ps: arrival 216.4 (input 153.5, hold cells 0) required 197.3
+  PORT stN_req_desc     ports 256 worst st3_req_desc[0]   to ...req_slot[1][0]     slack 19.5 ps: arrival 211.6 (input 153.3, hold cells 1, 17.4 ps) required 192.1
+  PORT port_contain     ports  16 worst port_contain[2]   to u_contain.trigger[2]  slack 31.9 ps
+
+ The station inputs get their margin from the port
 buffer, the logic ahead of the register and its wire, against a capture
 clock that arrives up to about 30 ps after the reference register of the
 port budgets (the required times less 8 ps of uncertainty and the hold
 time); only
 ``st3_req_desc[0]``'s worst path has a hold cell (17.4 ps). Sign-off's worst
-hold end at FF is now inside the block
-(``g_dest[2].u_freelist.np_count[5]``), no longer an input port.
+hold end at FF is still an input port: ``ring_in_frame[32]`` to
+``u_ring.cross_addr[0]`` at +7.6 ps; ``g_dest[2].u_freelist.np_count[5]``
+is the worst at TT and in mode shift at FF.
 
-``make ci`` on a clean clone of commit 801bafb with an empty HOME (while
-this layout was being built): 18 passed, 0 failed, 1,202 s of steps.
+``make ci`` through ``.ci/run`` on a clean clone of commit 801bafb, with
+``env -i`` and ``HOME=$(mktemp -d)`` (while this layout was being built):
+18 passed, 0 failed, 1,202 s of steps.
 
 ``runs/017-routed.png`` (``make recovery-picture``) shows the routed layout.

@@ -1,4 +1,6 @@
 Runs
+====
+
 === =============================== ============= === ===== ======== ======== ====== ==========================
 run stage reached                   WNS           TNS hold  overflow DRC      cells  area, utilization
 === =============================== ============= === ===== ======== ======== ====== ==========================
@@ -13,9 +15,9 @@ run stage reached                   WNS           TNS hold  overflow DRC      ce
 009 release 1.0, clean checkout     +56.7         0   +7.5  0        0        80,987 10,631 um² of cells, 60.5%
 010 ECO of release 1.1 (TRIGGER)    +54.8         0   +6.0  0        0        81,014 10,633 um² of cells, 60.5%
 011 release 1.1, clean checkout     +54.8         0   +6.0  0        0        81,014 10,633 um² of cells, 60.5%
-012 ECO with clock-gate enables    +49.0         0   +4.3  0        0        80,995 10,632 um² of cells, 60.5%
+012 ECO with clock-gate enables     +49.0         0   +4.3  0        0        80,995 10,632 um² of cells, 60.5%
 013 release 1.1, clean checkout     +49.0         0   +4.3  0        0        80,995 10,632 um² of cells, 60.5%
-014 1.0 and 1.1 rebuilt, checksums +49.0         0   +4.3  0        0        80,995 10,632 um² of cells, 60.5%
+014 1.0 and 1.1 rebuilt, checksums  +49.0         0   +4.3  0        0        80,995 10,632 um² of cells, 60.5%
 015 release 1.2, first layout       +31.3 (ind.)  0   +5.0  0        0        76,807 10,219 um² of cells
 016 1.2, larger clock leaves        +28.4         0   +7.4  0        0        77,026 10,171 um² of cells
 017 release 1.2 signed off          +42.3         0   +7.6  0        0        76,712 10,152 um² of cells, 58.5%
@@ -35,5 +37,6 @@ releases from a clean checkout of 74a5c93 and passed both sign-offs and every ow
 
 Runs 014 to 017 belong to release 1.2. Run 014 rebuilt 1.0 and 1.1 after the build cache was lost and
 recorded the checksums of their final DEFs (``runs/frozen-layouts.sha256``). Runs 015 and 016 were the first
-layouts of 1.2; run 015's power run overlapped a rebuild, so its setup figure is indicative only (ind.). Run
+layouts of 1.2; run 015's power and slack run overlapped a rebuild, so its setup, hold and power figures are
+indicative only (ind.), and its cells and area come from the final DEF before that rebuild. Run
 017 is the signed-off layout of 1.2, whose figures ``runs/signoff.csv`` holds under ``dpc-recovery``.

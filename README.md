@@ -15,7 +15,7 @@ seven-metal stack (M1 to M7) at 900 MHz, with twelve SRAM macros.
 laid out anew for area and power: same RTL, ports, pins, outline and macros
 as 1.1, with tie cells shared, the scan chains stitched along the clock
 leaves, delay cells for hold, larger clock leaves and recovery of spare setup
-slack (76,712 placed cells, 10,151.8 um² and 65.90 mW in the workload, against 80,995, 10,631.7 and 67.43 for 1.1). `signoff/dpc_recovery.toml` prints SIGNOFF PASS on it (run 017, work tree, figures recorded), and every own check on its layout passes. The same clean-checkout `make signoff` that should repeat 1.0, 1.1 and 1.2 (1.2 with `--release`) is run 018; its outcome is in `runs/018-release-1.2.rst`. Releases 1.0 and 1.1 still rebuild from
+slack (76,712 placed cells, 10,151.8 um² and 65.90 mW in the workload, against 80,995, 10,631.7 and 67.43 for 1.1). `signoff/dpc_recovery.toml` prints SIGNOFF PASS on it (run 017, work tree, figures recorded), and the own checks on its layout that run 017 ran pass. `--release` on 1.2 and the clean-checkout `make signoff` of all three configurations (run 018) are not recorded here yet. Releases 1.0 and 1.1 still rebuild from
 their frozen scripts, and `make signoff` compares their final DEFs with the
 checksums of run 014. Release 1.1 added the software containment trigger
 (register `TRIGGER`) and made the free lists' clock gates open for a purge
@@ -61,12 +61,12 @@ figure comes from that run.
 | port budgets, driver, load, derates | as specified | sdc, constrained, exceptions and clocks checks pass | the same checks pass | the same checks pass; timing at the pins changed (`doc/integration.rst`) |
 | timing exceptions in mode func | none over a timed functional path | 83 excepted endpoints, all at the synchronizers, crossings and scan ports (`make exceptions`, runs/007) | constraints unchanged; 20,424 excepted endpoints in sign-off, as in 1.0 | constraints unchanged; 20,396 excepted endpoints in sign-off |
 | outline and pins | die at most 25,400 um²; 1.2: pins, pin order and outline of 1.1 | 130.464 x 194.400 um, 25,362 um² | unchanged (frozen check) | unchanged (frozen check against the final layout of 1.1) |
-| layers | M1 to M7 only, nothing above M7 in the GDS | technology and GDS checks pass; LVS passes | LVS passes | technology and GDS checks pass; LVS passes |
+| layers | M1 to M7 only, nothing above M7 in the GDS | technology and GDS checks pass; LVS passes (metal and vias traced to the cells' pins: the kit has no LVS deck) | LVS passes | technology and GDS checks pass; LVS passes (metal and vias traced to the cells' pins: the kit has no LVS deck) |
 | grid straps | at most 30% of M6 and M7 tracks | M6 29.7%, M7 29.9% (M3 10.4%, M4 29.6%) | grid unchanged | same grid script, strap check passes |
 | Vt mix | SLVT at most 32% of cells | 1.6% SLVT | 1.6% SLVT | 1.1% SLVT |
-| static IR drop per rail, fed at the edges | at most 3% | 2.06% VDD, 1.98% VSS (estimate) | 2.06% VDD, 1.98% VSS (estimate) | 1.96% (estimate) |
+| static IR drop per rail, fed at the edges | at most 3% | 2.06% VDD, 1.98% VSS (estimate) | 2.06% VDD, 1.98% VSS (estimate) | 1.96% VDD, 1.95% VSS (estimate) |
 | DRC | no marker | 0 markers in the checked windows | 0 markers in the checked windows | 0 markers in the checked windows |
-| equivalence, own step | proved | RTL = synthesis = placed netlist, 33 s | patched RTL = its synthesis = ECO netlist (runs/012, runs/013) | RTL of 1.1 = its synthesis = final netlist of 1.2, 42 s |
+| equivalence, own step | proved | RTL = synthesis = placed netlist, 33 s | patched RTL = its synthesis = ECO netlist (runs/012, runs/013) | RTL of 1.1 = its synthesis = final netlist of 1.2, with `scan_en` at 0 and `scan_out` left out, 42 s |
 | ECO size | at most 160 cells added, 1,200 nets rerouted (`doc/plan.rst`) | n/a | 61 cells added, 53 removed, 0 moved, 788 nets rerouted | n/a (new layout) |
 | placed standard cells | 1.2: at most 77,000 (`doc/plan.rst`) | 80,987 | 80,995 | 76,712 |
 | cell area | 1.2: at most 10,300 um² | 10,631 um² | 10,631.7 um² | 10,151.8 um² |
