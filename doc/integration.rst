@@ -402,12 +402,15 @@ group              check  SS                     TT                     FF
   At the top, time ``scan_en`` in mode shift as the block's ``dpc_shift.sdc``
   does.
 * The models' ``minimum_period`` of ``clk`` at SS is 1117.7 ps, above the
-  1,111 ps period (1.1: 1077.7 ps, below it). The models rest on the views'
-  own parasitics, which hold about 15% more capacitance than sign-off's
-  (138.6 against 120.0 pF); on sign-off's parasitics, setup at SS is
-  +42.3 ps with 30 ps of uncertainty (017). Which one the top believes
-  matters: the top's flat timing on the block's SPEF should decide, and
-  this stands as an open item of the views.
+  1,111 ps period (1.1: 1077.7 ps, below it). It comes from one path,
+  ``g_station[1].u_station.slot_next[2]`` to ``slot_next[0]``, which misses
+  setup by 6.7 ps on the views' own parasitics (their extraction holds about
+  15% more capacitance than sign-off's, 138.6 against 120.0 pF). On
+  sign-off's parasitics every path meets setup at SS, by +42.3 ps at worst,
+  with 30 ps of uncertainty (017). The final stage of 1.2 gave back setup
+  slack down to 35 ps as sign-off extracts it, and the smaller cells follow
+  the views' heavier wires less well. This stands as an open item: a top
+  that times the block from its SPEF (``dpc_SS.spef``) sees the same miss.
 
 Every other group moved as the table of the full report shows
 (``compare_views.py build/views_eco/dpc_SS.lib build/views_recovery/dpc_SS.lib``).

@@ -688,3 +688,9 @@ Three trials led there (runs 015 and 016):
    placed cells, 26 over.
 3. ``scan_en`` with the whole functional period in the flow's own mode
    (017) took the ``scan_en`` tree to 735 cells and the clock tree to 576.
+
+Open: the recovery stage keeps 35 ps of setup on sign-off's parasitics only.
+On the views' own extraction, which holds about 15% more wire capacitance,
+one path of station 1 misses setup at SS by 6.7 ps, so the SS model gives a
+minimum period of 1117.7 ps (``doc/integration.rst``). A margin that holds
+on both extractions would cost part of the area and power recovered.

@@ -124,3 +124,13 @@ is the worst at TT and in mode shift at FF.
 18 passed, 0 failed, 1,202 s of steps.
 
 ``runs/017-routed.png`` (``make recovery-picture``) shows the routed layout.
+
+Views (``make views-recovery``): every check and the model comparison
+passed. The SS model's ``minimum_period`` of ``clk`` is 1117.7 ps, above
+the period: on the views' own extraction the path
+``g_station[1].u_station.slot_next[2]`` to ``slot_next[0]`` misses setup by
+6.7 ps (a timing session on ``final.odb`` with ``dpc_SS.spef`` and the
+views' constraints), where sign-off's extraction gives every path +42.3 ps
+or more. The views' SPEF holds 138.6 pF of wire against sign-off's 120.0 pF.
+The recovery stage kept 35 ps on sign-off's parasitics only; this is open
+(``doc/integration.rst``, Release 1.2).
