@@ -21,6 +21,7 @@ run stage reached                   WNS           TNS hold  overflow DRC      ce
 015 release 1.2, first layout       +31.3 (ind.)  0   +5.0  0        0        76,807 10,219 um² of cells
 016 1.2, larger clock leaves        +28.4         0   +7.4  0        0        77,026 10,171 um² of cells
 017 release 1.2 signed off          +42.3         0   +7.6  0        0        76,712 10,152 um² of cells, 58.5%
+018 1.0, 1.1, 1.2 clean checkout    +42.3         0   +7.6  0        0        76,712 10,152 um² of cells, 58.5%
 === =============================== ============= === ===== ======== ======== ====== ==========================
 
 DRC counts the router's violations; 4 (deck) are the sign-off deck's markers.
@@ -39,4 +40,6 @@ Runs 014 to 017 belong to release 1.2. Run 014 rebuilt 1.0 and 1.1 after the bui
 recorded the checksums of their final DEFs (``runs/frozen-layouts.sha256``). Runs 015 and 016 were the first
 layouts of 1.2; run 015's power and slack run overlapped a rebuild, so its setup, hold and power figures are
 indicative only (ind.), and its cells and area come from the final DEF before that rebuild. Run
-017 is the signed-off layout of 1.2, whose figures ``runs/signoff.csv`` holds under ``dpc-recovery``.
+017 is the signed-off layout of 1.2, whose figures ``runs/signoff.csv`` holds under ``dpc-recovery``. Run 018
+built all three releases from a clean checkout of 80b9397 and passed the three sign-offs (1.2 with
+``--release``) and every own check but the reset check of 1.0; its row gives the figures of 1.2.

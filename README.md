@@ -11,21 +11,32 @@ seven-metal stack (M1 to M7) at 900 MHz, with twelve SRAM macros.
 
 ![floorplan: macros, station bands, pins and straps](doc/floorplan.png)
 
-**Status.** Release 1.2 is the current release. It is the design of 1.1
-laid out anew for area and power: same RTL, ports, pins, outline and macros
-as 1.1, with tie cells shared, the scan chains stitched along the clock
-leaves, delay cells for hold, larger clock leaves and recovery of spare setup
-slack (76,712 placed cells, 10,151.8 um² and 65.90 mW in the workload, against 80,995, 10,631.7 and 67.43 for 1.1). `signoff/dpc_recovery.toml` prints SIGNOFF PASS on it (run 017, work tree, figures recorded), and the own checks on its layout that run 017 ran pass. `--release` on 1.2 and the clean-checkout `make signoff` of all three configurations (run 018) are not recorded here yet. Releases 1.0 and 1.1 still rebuild from
-their frozen scripts, and `make signoff` compares their final DEFs with the
+**Status.** Release 1.2 is the current release. It is the design of 1.1 laid
+out anew for area and power: same RTL, ports, pins, outline and macros as
+1.1, with tie cells shared, the scan chains stitched along the clock leaves,
+delay cells for hold, larger clock leaves and recovery of spare setup slack
+(76,712 placed cells, 10,151.8 um² and 65.90 mW in the workload, against
+80,995, 10,631.7 and 67.43 for 1.1). `signoff/dpc_recovery.toml` prints
+SIGNOFF PASS on it (run 017, work tree, figures recorded), and the own
+checks on its layout that run 017 ran pass. One `make signoff` on a clean
+checkout of 80b9397 (run 018) then passed all three configurations, 1.2 with
+`--release`, rebuilt the layouts of 1.0 and 1.1 to the recorded checksums
+and that of 1.2 byte for byte, and passed every own check but the reset
+check of the frozen 1.0. Open in 1.2: the SS timing model of its views
+gives `clk` a minimum period of 1117.7 ps, over the period, from one path
+that misses setup by 6.7 ps on the views' own extraction (sign-off's
+extraction: +42.3 ps; `doc/integration.rst`). Releases 1.0 and 1.1 still
+rebuild from their
+frozen scripts, and `make signoff` compares their final DEFs with the
 checksums of run 014. Release 1.1 added the software containment trigger
 (register `TRIGGER`) and made the free lists' clock gates open for a purge
 pass only on a live log record, as a functional ECO on the routed layout of
 release 1.0; run 013 signed off 1.0 and 1.1 from one `make signoff` on a
 clean checkout. Release 1.0 is not signed off in full: the four-state reset
 check fails on its routed netlist (`cpl_valid` turns unknown when a purge
-pass reads log words that were never written), and its RTL is frozen, so
-the fix lives in 1.1 and 1.2 only. That row stands in `signoff/pending`
-with the cause. The IR and power figures rest on the SRAM power that the
+pass reads log words that were never written), and its RTL is frozen, so the
+fix lives in 1.1 and 1.2 only. That row stands in `signoff/pending` with the
+cause. The IR and power figures rest on the SRAM power that the
 specification gives and are estimates.
 
 | release | commit | sign-off run | what changed |
@@ -33,7 +44,7 @@ specification gives and are estimates.
 | 1.0 | 87b5d9d (layout), 3a5c9f1 (documents) | runs/008, runs/009 (clean checkout, also `--release`) | first release |
 | 1.1 | 74a5c93 (layout, record and sign-off) | runs/012, runs/013 (clean checkout, both configurations) | register `TRIGGER` (`eco/trigger.patch`) and the free lists' clock-gate enables (`eco/purge_gate.patch`) by functional ECO, 61 cells added, 53 removed, no pin or port change |
 | 1.1, first layout (superseded) | 37ab33f | runs/010, runs/011 | register `TRIGGER` alone; the reset check failed on its netlist |
-| 1.2 | 80b9397 (layout of the flow of 801bafb, record) | runs/017, runs/018 (clean checkout, three configurations, 1.2 with `--release`) | the 1.1 design laid out anew: shared tie cells, scan chains along the clock leaves, delay cells for hold, larger clock leaves, `scan_en` timed over the whole period in the flow, recovery of spare setup slack; same RTL, ports, pins, outline and macros as 1.1 |
+| 1.2 | 80b9397 (layout of the flow of 801bafb, record and sign-off) | runs/017, runs/018 (clean checkout, three configurations, 1.2 with `--release`) | the 1.1 design laid out anew: shared tie cells, scan chains along the clock leaves, delay cells for hold, larger clock leaves, `scan_en` timed over the whole period in the flow, recovery of spare setup slack; same RTL, ports, pins, outline and macros as 1.1 |
 
 RTL freeze: the RTL of commit e2cea79 is frozen. The three changes since
 then are listed with their reasons in `doc/plan.rst` (RTL freeze). The RTL
@@ -80,7 +91,7 @@ figure comes from that run.
 | mutants | 85% of all, 70% of control | 28 of 30, 17 of 20 | 27 of 30, 17 of 20 | 27 of 30, 17 of 20 |
 | four-state reset check, routed netlist | no control output unknown after reset | fails: `cpl_valid` unknown from cycle 382 (open, since the RTL of 1.0 is frozen; runs/011, runs/013) | passes: no control output unknown in 627 cycles (runs/012, runs/013) | passes: no control output unknown in 627 cycles |
 | scan | every chain flushes | 8 chains | the chains of 1.0 | 8 chains, stitched along the clock leaves, balanced (1,461 or 1,462 registers on clk) |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks; from a clean checkout 29 checks, also with `--release` | SIGNOFF PASS, 29 checks (runs/012), and from the same clean `make signoff` that passed 1.0 again (runs/013); 30 checks with `--release` on the layout of run 012 | SIGNOFF PASS, 29 checks (runs/017); clean checkout with `--release`: runs/018 |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks; from a clean checkout 29 checks, also with `--release` | SIGNOFF PASS, 29 checks (runs/012), and from the same clean `make signoff` that passed 1.0 again (runs/013); 30 checks with `--release` on the layout of run 012 | SIGNOFF PASS, 29 checks (runs/017), and from one clean `make signoff` with `--release`, beside 1.0 and 1.1 (runs/018) |
 
 ## Using it
 
