@@ -168,8 +168,12 @@ VIEW_FILES := $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/dpc_$(corner).lib $(VIEW
     $(VIEWS)/dpc.png $(VIEWS)/model_compare.rpt $(VIEWS)/interface.rst
 VIEW_CHECKS := $(VIEW_WORK)/tech.ok $(VIEW_WORK)/abstract.ok $(foreach mode,$(VIEW_MODES),$(VIEW_WORK)/sdc_$(mode).ok)
 
-# The routed design is timed for the model comparison on sign-off's own parasitics, CORNER standing for the corner.
-DESIGN_SPEF ?= $(BUILD)/signoff/full/parasitics/CORNER.spef
+# The views carry the parasitics that a sign-off run (VIEW_SIGNOFF, of VIEW_CONFIG) extracted from the same final
+# layout, one SPEF a corner, and the routed design is timed on them for the model comparison. CORNER stands for the
+# corner. Without that run, it is made here.
+VIEW_SIGNOFF ?= $(BUILD)/signoff/full
+VIEW_CONFIG ?= signoff/dpc.toml
+DESIGN_SPEF := $(VIEW_SIGNOFF)/parasitics/CORNER.spef
 
 .PHONY: views views-compare-selftest views-check-selftest
 
@@ -184,7 +188,20 @@ $(VIEW_WORK)/dpc_model.sdc: $(SDC)
 	@mkdir -p $(dir $@)
 	grep -v '^set_driving_cell' $< > $@
 
-$(VIEWS)/dpc_%.lib $(VIEWS)/dpc_%.spef: $(VIEW_RESULTS)/final.odb $(VIEW_WORK)/dpc_model.sdc flow/views.tcl
+$(VIEW_SIGNOFF)/report.json: | $(VIEW_RESULTS)/final.gds
+	@mkdir -p $(dir $@)
+	signoff run $(VIEW_CONFIG) -j 4 --out $(VIEW_SIGNOFF) > $(VIEW_SIGNOFF).log 2>&1; echo $$? > $(VIEW_SIGNOFF).status
+	@test -f $@ || { tail -20 $(VIEW_SIGNOFF).log; exit 1; }
+
+$(VIEW_WORK)/parasitics.ok: $(VIEW_SIGNOFF)/report.json $(VIEW_RESULTS)/final.odb scripts/check_parasitics_source.py
+	@mkdir -p $(dir $@)
+	python3 scripts/check_parasitics_source.py $(VIEW_SIGNOFF)/report.json $(VIEW_RESULTS)/final.def --corners $(VIEW_CORNERS)
+	@touch $@
+
+$(VIEWS)/dpc_%.spef: $(VIEW_WORK)/parasitics.ok
+	cp $(subst CORNER,$*,$(DESIGN_SPEF)) $@
+
+$(VIEWS)/dpc_%.lib: $(VIEWS)/dpc_%.spef $(VIEW_RESULTS)/final.odb $(VIEW_WORK)/dpc_model.sdc flow/views.tcl
 	VIEW_CORNER=$* VIEW_LIBS="$(LIB_$*)" VIEW_SDC=$(VIEW_WORK)/dpc_model.sdc DPC_MODE=layout RESULTS=$(VIEW_RESULTS) \
 	    $(LAYOUT) flow/views.tcl > $(VIEW_WORK)/dpc_$*.log 2>&1 || { tail -20 $(VIEW_WORK)/dpc_$*.log; exit 1; }
 
@@ -224,8 +241,7 @@ $(VIEWS)/dpc.png: $(VIEW_RESULTS)/final.odb scripts/picture.tcl
 
 # MODEL COMPARISON
 
-$(VIEW_WORK)/timing_%.txt: $(VIEW_RESULTS)/final.odb $(VIEW_WORK)/dpc_model.sdc flow/views_timing.tcl
-	@test -f $(subst CORNER,$*,$(DESIGN_SPEF)) || { echo "no parasitics $(subst CORNER,$*,$(DESIGN_SPEF)) to time the design"; exit 1; }
+$(VIEW_WORK)/timing_%.txt: $(VIEW_RESULTS)/final.odb $(VIEW_WORK)/dpc_model.sdc flow/views_timing.tcl $(VIEW_WORK)/parasitics.ok
 	VIEW_CORNER=$* VIEW_LIBS="$(LIB_$*)" VIEW_SDC=$(VIEW_WORK)/dpc_model.sdc DPC_MODE=layout DESIGN_SPEF=$(DESIGN_SPEF) \
 	    VIEW_TIMING=$@ RESULTS=$(VIEW_RESULTS) $(LAYOUT) flow/views_timing.tcl > $(VIEW_WORK)/timing_$*.log 2>&1 \
 	    || { tail -20 $(VIEW_WORK)/timing_$*.log; exit 1; }
@@ -271,8 +287,9 @@ $(VIEW_WORK)/sdc_%.ok: $(VIEWS)/dpc_%.sdc $(VIEWS)/dpc.v flow/views_sdc_check.tc
 	$(call check_sdc,$<,$(VIEW_WORK)/sdc_$*.log) || { echo "$< does not read on its own"; exit 1; }
 	@touch $@
 
-# The checks must refuse an SDC that names a missing port and an abstract without its VDD pin.
-views-check-selftest: $(VIEWS)/dpc_func.sdc $(VIEWS)/dpc.lef $(VIEWS)/dpc.v $(VIEWS)/asap7_7m.lef
+# The checks must refuse an SDC that names a missing port, an abstract without its VDD pin, and parasitics of a
+# sign-off run on another layout than the views'.
+views-check-selftest: $(VIEWS)/dpc_func.sdc $(VIEWS)/dpc.lef $(VIEWS)/dpc.v $(VIEWS)/asap7_7m.lef $(VIEW_WORK)/parasitics.ok
 	@mkdir -p $(VIEW_WORK)/selftest
 	{ cat $(VIEWS)/dpc_func.sdc; echo 'set_false_path -from [get_ports no_such_port]'; } > $(VIEW_WORK)/selftest/unmatched.sdc
 	@if $(call check_sdc,$(VIEW_WORK)/selftest/unmatched.sdc,$(VIEW_WORK)/selftest/unmatched.log); then \
@@ -281,7 +298,12 @@ views-check-selftest: $(VIEWS)/dpc_func.sdc $(VIEWS)/dpc.lef $(VIEWS)/dpc.v $(VI
 	@if $(call check_abstract,$(VIEW_WORK)/selftest/no_vdd.lef) > $(VIEW_WORK)/selftest/no_vdd.log 2>&1; then \
 	    echo "abstract check passed a LEF without VDD"; exit 1; fi
 	@grep -E '^(FAIL|abstract)' $(VIEW_WORK)/selftest/no_vdd.log
-	@echo "view check self-test passed: both bad inputs were refused"
+	@mkdir -p $(VIEW_WORK)/selftest/changed/$(dir $(VIEW_RESULTS)/final.def)
+	sed '0,/^DESIGN dpc ;/s//DESIGN dpx ;/' $(VIEW_RESULTS)/final.def > $(VIEW_WORK)/selftest/changed/$(VIEW_RESULTS)/final.def
+	@if (cd $(VIEW_WORK)/selftest/changed && python3 $(CURDIR)/scripts/check_parasitics_source.py \
+	        $(abspath $(VIEW_SIGNOFF))/report.json $(VIEW_RESULTS)/final.def); then \
+	    echo "parasitics check passed a layout that sign-off did not extract"; exit 1; fi
+	@echo "view check self-test passed: all three bad inputs were refused"
 
 # PICTURES
 

@@ -187,7 +187,7 @@ REC_VIEWS := $(BUILD)/views_recovery
 .PHONY: views-recovery
 views-recovery: $(REC_RESULTS)/final.gds $(ECO_DESIGN)
 	$(MAKE) --no-print-directory views VIEW_RESULTS=$(REC_RESULTS) VIEWS=$(REC_VIEWS) \
-	    DESIGN_SPEF=$(REC_FULL)/parasitics/CORNER.spef VIEW_INTERFACE=$(ECO_SOURCE)/doc/interface.rst
+	    VIEW_SIGNOFF=$(REC_FULL) VIEW_CONFIG=$(REC_CONFIG) VIEW_INTERFACE=$(ECO_SOURCE)/doc/interface.rst
 
 # Hold at the input ports of the final layout of 1.2, group by group, on sign-off's parasitics and its constraints
 # of mode func at FF (a report for doc/plan.rst; sign-off judges hold).

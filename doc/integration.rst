@@ -259,8 +259,8 @@ view                                    contents
 ``dpc_SS.lib``, ``dpc_TT.lib``,         timing models, each written in a session with its corner's
 ``dpc_FF.lib``                          libraries only
 ``dpc.v``                               routed netlist, with tap and filler cells
-``dpc_SS.spef``, ``dpc_TT.spef``,       parasitics of the routed block (one set of wire rules serves
-``dpc_FF.spef``                         all three corners in this kit)
+``dpc_SS.spef``, ``dpc_TT.spef``,       parasitics of the routed block as sign-off extracted them (one
+``dpc_FF.spef``                         set of wire rules serves all three corners in this kit)
 ``dpc_func.sdc``, ``dpc_shift.sdc``     constraints of each mode; each reads on its own against
                                         ``dpc.v`` without a warning
 ``asap7_7m.lef``                        the seven-layer technology LEF
@@ -274,24 +274,42 @@ functional ones, so that the scan ports have arcs too. The SRAM macros have
 only typical timing, so each model says in its ``comment`` that its figures
 are estimates.
 
+The views carry the parasitics that sign-off extracted from the same final
+layout. ``make views`` copies each corner's SPEF from that sign-off run
+(``VIEW_SIGNOFF``, by default ``build/signoff/full``) and writes the models
+and the mode SDCs on it. ``scripts/check_parasitics_source.py`` first checks
+that the run read exactly this ``final.def`` (its SHA-256 in the run's
+``report.json``), and the target fails otherwise. Where no such run exists,
+the target starts one.
+
+Until run 019 the views extracted the routed database again with the layout
+tool's own extractor. On the layout of release 1.2 that extraction holds
+138.6 pF of wire capacitance against sign-off's 120.0 pF, from the same DEF
+and the same rules file (``rcx_patterns.rules`` of the kit). Its split is
+different too: 98.2 pF to ground and 40.4 pF of coupling, against 45.9 and
+74.2 pF, and the median net carries 20% more. Sign-off's figure is
+reproduced to the last digit by OpenROAD's extractor on the same DEF, with
+or without sign-off's via resistances (which change resistance only), so the
+difference lies in the layout tool's extraction engine. It is not corner
+scaling: both write one SPEF for all three corners. Models written from the
+heavier parasitics gave 1.2 a minimum period of 1117.7 ps at SS, above the
+1,111 ps clock, where sign-off passed every path (017). From sign-off's
+parasitics the same layout gives 1069.8 ps (019).
+
 The models leave out the clock uncertainty and give clock-to-output
-without the 5% derate, so the switch applies both, as for any cell. Timed
-on the views' own parasitics, the design differs from each model by exactly
-the uncertainty on every input group (30.0 ps setup, 8.0 ps hold) and by
-the derate on the outputs (``port_block`` at SS: 723.0 ps late in the
-design, 688.2 ps in the model; 006). Against sign-off's parasitics, which
-``model_compare.rpt`` uses, the differences are (008):
+without the 5% derate, so the switch applies both, as for any cell.
+``model_compare.rpt`` times the routed design on the same parasitics as the
+models. For the views of 1.2, the differences are then exactly the
+uncertainty on every input group (30.0 ps setup, 8.0 ps hold), and the
+derate and the load model on the outputs (019):
 
 ====== ======================== ========================== ===========================
 corner setup, model - design    hold, model - design       clock to output, late / early
 ====== ======================== ========================== ===========================
-SS     -18.4 to -33.5 ps        -3.9 to -8.3 ps            -6.8 to -15.4 / +8.4 to +30.1 ps
-TT     -22.9 to -32.5 ps        -4.9 to -8.1 ps            -5.1 to -12.4 / +5.9 to +22.2 ps
-FF     -24.8 to -32.0 ps        -5.7 to -8.2 ps            -4.0 to -10.5 / +4.4 to +17.9 ps
+SS     -29.9 to -30.0 ps        -8.0 ps                    -13.0 to -33.8 / +6.7 to +18.8 ps
+TT     -29.9 to -30.0 ps        -8.0 ps                    -9.2 to -24.8 / +5.0 to +13.9 ps
+FF     -29.9 to -30.0 ps        -8.0 ps                    -7.0 to -19.3 / +4.0 to +11.3 ps
 ====== ======================== ========================== ===========================
-
-The rest of the spread comes from the extraction: the views' parasitics
-hold about 15% more capacitance than sign-off's on the same nets.
 
 The seven-layer technology LEF is derived from the installed ASAP7 kit at
 build time (``tech/make_tech_lef.py``). It removes M8, M9 and every routing
@@ -401,16 +419,13 @@ group              check  SS                     TT                     FF
   since sign-off times it only in mode shift (10 ns, 4 ns for the outside).
   At the top, time ``scan_en`` in mode shift as the block's ``dpc_shift.sdc``
   does.
-* The models' ``minimum_period`` of ``clk`` at SS is 1117.7 ps, above the
-  1,111 ps period (1.1: 1077.7 ps, below it). It comes from one path,
-  ``g_station[1].u_station.slot_next[2]`` to ``slot_next[0]``, which misses
-  setup by 6.7 ps on the views' own parasitics (their extraction holds about
-  15% more capacitance than sign-off's, 138.6 against 120.0 pF). On
-  sign-off's parasitics every path meets setup at SS, by +42.3 ps at worst,
-  with 30 ps of uncertainty (017). The final stage of 1.2 gave back setup
-  slack down to 35 ps as sign-off extracts it, and the smaller cells follow
-  the views' heavier wires less well. This stands as an open item: a top
-  that times the block from its SPEF (``dpc_SS.spef``) sees the same miss.
+* The models' ``minimum_period`` of ``clk`` at SS was 1117.7 ps in the
+  views of run 017, above the 1,111 ps period, from one path
+  (``g_station[1].u_station.slot_next[2]`` to ``slot_next[0]``) that missed
+  setup by 6.7 ps on the views' second extraction. Written from sign-off's
+  parasitics (run 019, same layout), the SS model gives 1069.8 ps, in line
+  with sign-off's worst setup slack of +42.3 ps at 30 ps of uncertainty
+  (017). The SPEF handed on is sign-off's.
 
 Every other group moved as the table of the full report shows
 (``compare_views.py build/views_eco/dpc_SS.lib build/views_recovery/dpc_SS.lib``).

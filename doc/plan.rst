@@ -689,8 +689,8 @@ Three trials led there (runs 015 and 016):
 3. ``scan_en`` with the whole functional period in the flow's own mode
    (017) took the ``scan_en`` tree to 735 cells and the clock tree to 576.
 
-Open: the recovery stage keeps 35 ps of setup on sign-off's parasitics only.
-On the views' own extraction, which holds about 15% more wire capacitance,
-one path of station 1 misses setup at SS by 6.7 ps, so the SS model gives a
-minimum period of 1117.7 ps (``doc/integration.rst``). A margin that holds
-on both extractions would cost part of the area and power recovered.
+The views of run 017 gave a minimum period of 1117.7 ps at SS, from one
+path of station 1 that missed setup by 6.7 ps on the views' second
+extraction, which holds about 15% more wire capacitance than sign-off's.
+Since run 019 the views carry sign-off's own parasitics, and the SS model
+of the same layout gives 1069.8 ps (``doc/integration.rst``, Views).

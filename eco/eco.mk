@@ -123,7 +123,7 @@ ECO_SIGNOFF := $(BUILD)/signoff/eco_full
 .PHONY: views-eco
 views-eco: $(ECO_RESULTS)/final.gds $(ECO_DESIGN)
 	$(MAKE) --no-print-directory views VIEW_RESULTS=$(ECO_RESULTS) VIEWS=$(ECO_VIEWS) \
-	    DESIGN_SPEF=$(ECO_SIGNOFF)/parasitics/CORNER.spef VIEW_INTERFACE=$(ECO_SOURCE)/doc/interface.rst
+	    VIEW_SIGNOFF=$(ECO_SIGNOFF) VIEW_CONFIG=$(ECO_CONFIG) VIEW_INTERFACE=$(ECO_SOURCE)/doc/interface.rst
 
 # OWN CHECKS ON THE ECO LAYOUT
 

@@ -9,11 +9,9 @@ read_db $::env(RESULTS)/final.odb
 
 # PARASITICS
 
-# The timer sees an extraction only once its SPEF is read back.
-set spef $::env(VIEWS)/dpc_$corner.spef
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules -allow_connection_faults
-write_spef $spef
-read_spef $spef
+# The views hand on sign-off's own extraction of this layout. The layout tool's extractor gives about 15% more
+# wire capacitance from the same rules, and models written from it missed the clock where sign-off passed.
+read_spef $::env(VIEWS)/dpc_$corner.spef
 
 # CONSTRAINTS
 
@@ -30,7 +28,8 @@ write_timing_model -library_name dpc_$corner -cell_name dpc $lib
 # The macros' figures are typical at every corner, which the model must say where a reader will see it.
 set note "Estimate: the SRAM macros fakeram7_256x34 and fakeregfile_128x64 have typical timing views only,\
 so their arcs in this $corner model are typical figures under the 10% macro derate of the constraints.\
-Written from the routed database in mode $::env(DPC_MODE) of the constraints, without driving cells."
+Written from the routed database and the parasitics of sign-off in mode $::env(DPC_MODE) of the constraints,\
+without driving cells."
 set file [open $lib]
 set text [read $file]
 close $file

@@ -22,6 +22,7 @@ run stage reached                   WNS           TNS hold  overflow DRC      ce
 016 1.2, larger clock leaves        +28.4         0   +7.4  0        0        77,026 10,171 um² of cells
 017 release 1.2 signed off          +42.3         0   +7.6  0        0        76,712 10,152 um² of cells, 58.5%
 018 1.0, 1.1, 1.2 clean checkout    +42.3         0   +7.6  0        0        76,712 10,152 um² of cells, 58.5%
+019 1.2 views on sign-off's SPEF    +42.3         0   +7.6  0        0        76,712 10,152 um² of cells, 58.5%
 === =============================== ============= === ===== ======== ======== ====== ==========================
 
 DRC counts the router's violations; 4 (deck) are the sign-off deck's markers.
@@ -43,3 +44,6 @@ indicative only (ind.), and its cells and area come from the final DEF before th
 017 is the signed-off layout of 1.2, whose figures ``runs/signoff.csv`` holds under ``dpc-recovery``. Run 018
 built all three releases from a clean checkout of 80b9397 and passed the three sign-offs (1.2 with
 ``--release``) and every own check but the reset check of 1.0; its row gives the figures of 1.2.
+
+Run 019 wrote the views of 1.2 again from sign-off's own parasitics of the same layout (run 017's folder); the
+layout and its figures are those of run 017.
