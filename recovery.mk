@@ -143,14 +143,14 @@ equivalence-recovery: $(REC_RESULTS)/final.odb
 rec-early: $(REC_RESULTS)/6_ties.odb
 	signoff run $(REC_CONFIG) --early $(REC_RESULTS)/6_ties.def --out $(BUILD)/signoff/recovery.early
 
-# FROZEN LAYOUTS OF RELEASES 1.0 AND 1.1
+# FROZEN LAYOUTS OF RELEASES 1.0, 1.1 AND 1.2
 
-# Release 1.2 leaves the scripts of 1.0 and 1.1 as they are, and their final DEFs must rebuild byte for byte:
-# runs/frozen-layouts.sha256 holds their checksums as recorded in runs/014.
+# Later releases leave the layouts of 1.0, 1.1 and 1.2 as they are, and their final DEFs must rebuild byte for
+# byte: runs/frozen-layouts.sha256 holds their checksums as recorded in runs/014 (1.0, 1.1) and runs/019 (1.2).
 FROZEN_LAYOUTS := runs/frozen-layouts.sha256
 .PHONY: check-frozen-layouts check-frozen-layouts-selftest
 
-check-frozen-layouts: $(RESULTS)/final.odb $(ECO_RESULTS)/final.odb
+check-frozen-layouts: $(RESULTS)/final.odb $(ECO_RESULTS)/final.odb $(REC_RESULTS)/final.odb
 	sha256sum --check --strict $(FROZEN_LAYOUTS)
 
 # The check must refuse a copy of the frozen layouts in which one DEF differs by one character.

@@ -10,8 +10,14 @@ if {$dpc_mode ni {func shift layout}} {
 
 # CLOCKS
 
+# Release 1.3 runs clk at 1000 ps and gives its period in DPC_CLK_PERIOD; the earlier releases keep 1111 ps.
 if {$dpc_mode eq "shift"} {
     set clk_period 10000
+} elseif {[info exists ::env(DPC_CLK_PERIOD)]} {
+    set clk_period $::env(DPC_CLK_PERIOD)
+    if {![string is double -strict $clk_period] || $clk_period < 500 || $clk_period > 1111} {
+        error "DPC_CLK_PERIOD must be a period in ps from 500 to 1111, not $clk_period"
+    }
 } else {
     set clk_period 1111
 }

@@ -60,8 +60,12 @@ if {[worst_slack -max] < 0} {
 
 # Setup slack beyond 35 ps at SS is given back as area and power: cells on paths with room are sized down or
 # swapped to a slower threshold voltage. The 35 ps leave the 20 ps that release 1.2 keeps for later ECOs after the
-# touched nets are routed again.
-repair_timing -recover_power 100 -setup_margin 35
+# touched nets are routed again. Release 1.3 sets its own margin in RECOVER_SETUP_MARGIN.
+set setup_margin 35
+if {[info exists ::env(RECOVER_SETUP_MARGIN)]} {
+    set setup_margin $::env(RECOVER_SETUP_MARGIN)
+}
+repair_timing -recover_power 100 -setup_margin $setup_margin
 report_timing_summary recovered
 
 # On sign-off's own parasitics 5 ps of hold are kept in hand everywhere, for the top's flat timing. A hold repair

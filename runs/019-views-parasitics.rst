@@ -55,3 +55,19 @@ parasitics.
 Not run here: the views of 1.0 and 1.1, which need their own full sign-off
 runs (``build/signoff/full``, ``build/signoff/eco_full``); those folders were
 not in this build cache. ``make signoff`` builds them after its runs.
+Rebuild
+-------
+
+The constraints now take the period of ``clk`` from ``DPC_CLK_PERIOD`` for
+release 1.3 (1111 ps without it), the sign-off configurations hold their own
+``[[mode]]`` tables, and the final stage of 1.2 reads its recovery margin
+from the environment (35 ps without it). Every stage of 1.0, 1.1 and 1.2
+was run again on these files (``make recovery gds eco-trigger
+check-frozen-layouts``). The final DEFs of all three came out byte-identical
+to the recorded ones; that of 1.2 (sha256 59da2f47) is now in
+``runs/frozen-layouts.sha256`` beside those of 1.0 and 1.1::
+
+  sha256sum --check --strict runs/frozen-layouts.sha256
+  build/dpc/final.def: OK
+  build/dpc_eco/final.def: OK
+  build/dpc_recovery/final.def: OK

@@ -1,6 +1,18 @@
 include = ["signoff/dpc.limits.toml", "signoff/dpc_common.toml"]
 design = "design.json"
 
+# MODES
+
+[[mode]]
+name = "func"
+sdc = ["constraints/dpc.sdc"]
+vars = { DPC_MODE = "func" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/dpc.sdc"]
+vars = { DPC_MODE = "shift" }
+
 # The slack run between layouts names an earlier stage with -D layout=STAGE.
 [vars]
 layout = "final"

@@ -1,15 +1,3 @@
-# MODES
-
-[[mode]]
-name = "func"
-sdc = ["constraints/dpc.sdc"]
-vars = { DPC_MODE = "func" }
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/dpc.sdc"]
-vars = { DPC_MODE = "shift" }
-
 # MACROS
 
 [[macro]]

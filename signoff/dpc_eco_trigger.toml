@@ -2,6 +2,18 @@ include = ["signoff/dpc.limits.toml", "signoff/dpc_common.toml"]
 name = "dpc-eco_trigger"
 design = "build/eco/design.json"
 
+# MODES
+
+[[mode]]
+name = "func"
+sdc = ["constraints/dpc.sdc"]
+vars = { DPC_MODE = "func" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/dpc.sdc"]
+vars = { DPC_MODE = "shift" }
+
 # The slack run between layouts names an earlier stage with -D layout=STAGE.
 [vars]
 layout = "final"

@@ -3,6 +3,18 @@ name = "dpc-recovery"
 # Release 1.2 has the RTL of release 1.1, as make eco-source writes it.
 design = "build/eco/design.json"
 
+# MODES
+
+[[mode]]
+name = "func"
+sdc = ["constraints/dpc.sdc"]
+vars = { DPC_MODE = "func" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/dpc.sdc"]
+vars = { DPC_MODE = "shift" }
+
 # The slack run between layouts names an earlier stage with -D layout=STAGE.
 [vars]
 layout = "final"
