@@ -157,3 +157,29 @@ equivalence-recovery-placed:
 
 equivalence-recovery:
 	$(call rec_equivalence,final,$(REC_RESULTS)/final.v,RTL of 1.2 = its synthesized netlist = final netlist of 1.2)
+
+# RELEASE 1.3
+
+# The RTL of release 1.1 against its synthesis at the period of release 1.3, and that netlist against a netlist of
+# the layout of 1.3, which keeps every register and its name, so the layout link is strict.
+GRADE_EQ_WORK = $(or $(realpath $(GRADE_RESULTS)),$(error $(GRADE_RESULTS) does not exist))/eqcheck
+
+.PHONY: equivalence-grade equivalence-grade-placed
+
+# Chain (folder name, layout netlist, what was proved)
+define grade_equivalence
+	rm -rf $(GRADE_EQ_WORK)/$(1)
+	$(call eq_rtl_job,$(GRADE_EQ_WORK)/$(1)/rtl,$(GRADE_NETLIST),$(shell python3 scripts/eco_design.py --files $(ECO_SOURCE)/design.json),$(GRADE_RESULTS)/synth)
+	$(call eq_run,$(GRADE_EQ_WORK)/$(1)/rtl)
+	$(call eq_layout_job,$(GRADE_EQ_WORK)/$(1)/layout,$(GRADE_NETLIST),$(2))
+	$(call eq_run,$(GRADE_EQ_WORK)/$(1)/layout)
+	@test "$$(cat $(GRADE_EQ_WORK)/$(1)/rtl/status)" = 0 && test "$$(cat $(GRADE_EQ_WORK)/$(1)/layout/status)" = 0
+	@echo "equivalence proved: $(3)"
+endef
+
+# Their layouts are prerequisites in grade.mk, which make reads after this file.
+equivalence-grade-placed:
+	$(call grade_equivalence,placed,$(GRADE_RESULTS)/6_ties.v,RTL of 1.3 = its synthesized netlist = placed netlist of 1.3)
+
+equivalence-grade:
+	$(call grade_equivalence,final,$(GRADE_RESULTS)/final.v,RTL of 1.3 = its synthesized netlist = final netlist of 1.3)
