@@ -154,6 +154,7 @@ include eco/eco.mk
 # RELEASE 1.2
 
 include recovery.mk
+include grade.mk
 
 # HAND-OFF VIEWS
 
@@ -421,32 +422,37 @@ early: $(RESULTS)/6_repair.odb
 
 # SIGN-OFF, FULL
 
-# From a clean checkout this builds release 1.0 to its GDS, the ECO of release 1.1 on it and the new layout of
-# release 1.2, runs sign-off on the three configurations, then our own checks on the three layouts. A sign-off run
-# takes about 40 minutes at four threads and peaked at 16 GB in run 017, so 1.0 and 1.1 run side by side and 1.2,
-# which ships, runs after them with the release bars (--release). No other large job should run beside them. Our
-# checks run even where sign-off fails, and the target fails if any of them does, unless it is listed by name in
-# signoff/pending, where it counts as open. The checks of the placement of release 1.0 run here, since CI places
-# release 1.2.
+# From a clean checkout this builds release 1.0 to its GDS, the ECO of release 1.1 on it and the new layouts of
+# releases 1.2 and 1.3, runs sign-off on the four configurations, writes the hand-off views of each release from its
+# sign-off parasitics, then runs our own checks on the four layouts. A sign-off run takes about 40 minutes at four
+# threads and peaked at 16 GB in run 017, so the runs go two side by side: 1.0 with 1.1, then 1.2 with 1.3, which
+# ships and runs with the release bars (--release). No other large job should run beside them. Our checks run even
+# where sign-off fails, and the target fails if any of them does, unless it is listed by name in signoff/pending,
+# where it counts as open. The checks of the placements of releases 1.0 and 1.2 run here, since CI places release
+# 1.3.
 SIGNOFF_CHECKS := check-clock-routed check-floorplan check-straps check-vt-final tech-check scan-flush-final xcheck-final \
     check-place check-vt exceptions scan-flush equivalence early
 SIGNOFF_ECO_CHECKS := eco-check-clock eco-check-vt eco-tech-check eco-scan-flush eco-xcheck equivalence-eco \
     eco-rewire-selftest
 SIGNOFF_REC_CHECKS := rec-check-clock rec-check-floorplan rec-check-floorplan-tree rec-check-straps rec-check-vt \
     rec-tech-check rec-scan-flush rec-xcheck equivalence-recovery check-frozen-layouts check-frozen-layouts-selftest
+SIGNOFF_GRADE_CHECKS := grade-check-clock grade-check-floorplan grade-check-floorplan-tree grade-check-straps \
+    grade-check-vt grade-tech-check grade-scan-flush grade-xcheck equivalence-grade
+SIGNOFF_VIEW_CHECKS := views views-eco views-recovery views-grade views-check-selftest
 
-signoff: $(RESULTS)/final.gds $(ECO_RESULTS)/final.gds $(REC_RESULTS)/final.gds
+# run NAME, CONFIG, OUTPUT FOLDER, OPTIONS: a sign-off run in the background, its exit code kept beside its log
+signoff_run = { signoff run $(2) -j 4 $(4) --out $(3) > $(3).log 2>&1; echo $$? > $(3).status; }
+
+signoff: $(RESULTS)/final.gds $(ECO_RESULTS)/final.gds $(REC_RESULTS)/final.gds $(GRADE_RESULTS)/final.gds $(GRADE_DESIGN)
 	@mkdir -p $(BUILD)/signoff
-	{ signoff run signoff/dpc.toml -j 4 --out $(BUILD)/signoff/full > $(BUILD)/signoff/full.log 2>&1; \
-	    echo $$? > $(BUILD)/signoff/full.status; } & \
-	{ signoff run $(ECO_CONFIG) -j 4 --out $(ECO_SIGNOFF) > $(ECO_SIGNOFF).log 2>&1; echo $$? > $(ECO_SIGNOFF).status; } & \
-	wait
+	$(call signoff_run,1.0,signoff/dpc.toml,$(BUILD)/signoff/full) & $(call signoff_run,1.1,$(ECO_CONFIG),$(ECO_SIGNOFF)) & wait
 	@tail -1 $(BUILD)/signoff/full.log
 	@tail -1 $(ECO_SIGNOFF).log
-	signoff run $(REC_CONFIG) -j 4 --release --out $(REC_FULL) > $(REC_FULL).log 2>&1; echo $$? > $(REC_FULL).status
+	$(call signoff_run,1.2,$(REC_CONFIG),$(REC_FULL)) & $(call signoff_run,1.3,$(GRADE_CONFIG),$(GRADE_FULL),--release) & wait
 	@tail -1 $(REC_FULL).log
+	@tail -1 $(GRADE_FULL).log
 	@failed=0; \
-	for step in $(SIGNOFF_CHECKS) $(SIGNOFF_ECO_CHECKS) $(SIGNOFF_REC_CHECKS); do \
+	for step in $(SIGNOFF_CHECKS) $(SIGNOFF_ECO_CHECKS) $(SIGNOFF_REC_CHECKS) $(SIGNOFF_GRADE_CHECKS) $(SIGNOFF_VIEW_CHECKS); do \
 	    listed=$$(test -f signoff/pending && awk -v key=$$step '$$1 == key' signoff/pending); \
 	    if $(MAKE) --no-print-directory $$step > $(BUILD)/signoff/$$step.log 2>&1; then \
 	        if [ -n "$$listed" ]; then failed=1; result="FAILED: passes but is listed in signoff/pending"; else result=passed; fi; \
@@ -455,8 +461,9 @@ signoff: $(RESULTS)/final.gds $(ECO_RESULTS)/final.gds $(REC_RESULTS)/final.gds
 	    echo "=== $$step $$result ($(BUILD)/signoff/$$step.log)"; \
 	done; \
 	test $$failed = 0
-	@test "$$(cat $(BUILD)/signoff/full.status)" = 0 && test "$$(cat $(ECO_SIGNOFF).status)" = 0 \
-	    && test "$$(cat $(REC_FULL).status)" = 0
+	@for run in $(BUILD)/signoff/full $(ECO_SIGNOFF) $(REC_FULL) $(GRADE_FULL); do \
+	    test "$$(cat $$run.status)" = 0 || { echo "sign-off failed: $$run.log"; exit 1; }; \
+	done
 
 clean:
 	rm -rf $(RESULTS) $(BUILD)/tech $(BUILD)/signoff

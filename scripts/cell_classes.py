@@ -550,8 +550,7 @@ def print_table(title, header, rows):
     print()
 
 
-def power_rows(path, classes, macros, physical, components):
-    """Sums the power of each instance of sign-off's instances.tsv over the classes of the layout."""
+def read_power(path):
     power = {}
     try:
         with open(path) as handle:
@@ -568,6 +567,11 @@ def power_rows(path, classes, macros, physical, components):
                     raise Failure(f"{path}:{number}: cannot parse the figures")
     except OSError as error:
         raise Failure(f"cannot read {path}: {error.strerror}")
+    return power
+
+
+def power_rows(power, path, classes, macros, physical, components):
+    """Sums the power of each instance of sign-off's instances.tsv over the classes of the layout."""
     groups = []
     for kind in STANDARD_CLASSES:
         instances = classes.get(kind, [])
@@ -593,6 +597,22 @@ def power_rows(path, classes, macros, physical, components):
         totals = [total + value for total, value in zip(totals, sums)]
         rows.append([kind, len(instances)] + [f"{value:.3f}" for value in sums])
     rows.append(["all instances", len(known)] + [f"{value:.3f}" for value in totals])
+    return rows
+
+
+def flavour_rows(power, standard, components, area):
+    flavours = {}
+    for instance in standard:
+        flavour = re.search(r"_ASAP7_75t_([A-Z]+)$", components[instance][0])
+        if not flavour:
+            raise Failure(f"no threshold voltage in the name of {components[instance][0]} ({instance})")
+        flavours.setdefault(flavour.group(1), []).append(instance)
+    rows = []
+    for flavour in sorted(flavours):
+        instances = flavours[flavour]
+        sums = [sum(power[instance][index] for instance in instances) * 1e3 for index in range(4)]
+        rows.append([{"L": "LVT", "SL": "SLVT", "R": "RVT"}.get(flavour, flavour), len(instances),
+                     f"{area(instances):.2f}"] + [f"{value:.3f}" for value in sums])
     return rows
 
 
@@ -669,8 +689,12 @@ def main():
         print()
 
     if arguments.power:
+        power = read_power(arguments.power)
         print_table("Power by class, mW", ["class", "cells", "internal", "switching", "leakage", "total"],
-                    power_rows(arguments.power, classes, macros, physical, components))
+                    power_rows(power, arguments.power, classes, macros, physical, components))
+        print_table("Standard cells by threshold voltage, power in mW",
+                    ["flavour", "cells", "area um2", "internal", "switching", "leakage", "total"],
+                    flavour_rows(power, standard, components, area))
 
     # Hold chains by source and end
     by_end, sram, inputs, registers, other_loads = chain_tables(chains)
