@@ -27,7 +27,7 @@ endef
 # The bench and the workload of sign-off run at the new period.
 $(GRADE_DESIGN): $(ECO_DESIGN) scripts/grade_design.py
 	@mkdir -p $(dir $@)
-	python3 scripts/grade_design.py $(ECO_DESIGN) --clock clk=$$(echo "scale=3; $(GRADE_PERIOD_PS) / 1000" | bc) > $@
+	python3 scripts/grade_design.py $(ECO_DESIGN) --clock clk=$$(python3 -c 'print($(GRADE_PERIOD_PS) / 1000)') > $@
 
 .PHONY: grade-design grade-synth
 grade-design: $(GRADE_DESIGN)
@@ -86,7 +86,7 @@ grade-route: $(GRADE_RESULTS)/10_fill.odb
 # the final layout.
 GRADE_SLACK := $(BUILD)/signoff/grade_slack
 
-$(GRADE_SLACK)/report.json: $(GRADE_RESULTS)/10_fill.odb $(GRADE_DESIGN)
+$(GRADE_SLACK)/report.json: $(GRADE_RESULTS)/10_fill.odb | $(GRADE_DESIGN)
 	@mkdir -p $(BUILD)/signoff
 	signoff run $(GRADE_CONFIG) --only slack,electrical -D layout=10_fill --out $(GRADE_SLACK) > $(GRADE_SLACK).log 2>&1 || true
 	@test -f $@ || { tail -20 $(GRADE_SLACK).log; exit 1; }
