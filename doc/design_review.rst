@@ -237,3 +237,30 @@ it had no RTL review of its own.
      - Mutant survivor 30 (the pending-write fold, source 3 to destination 1) still has no better test.
      - None: the bench is locked from release 1.2 on. The survivor stays listed as a known weakness of the bench.
      - open (``runs/004-mutants.rst``)
+
+Review of release 1.2 (for release 1.3)
+---------------------------------------
+
+The review of release 1.2 gave three findings. Release 1.3 keeps the RTL
+of 1.1, so it had no RTL review of its own.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 34 20
+
+   * - ID
+     - finding
+     - fix
+     - covered by
+   * - RG-1
+     - The views of 1.2 gave ``clk`` a minimum period of 1117.7 ps at SS, over the 1,111 ps clock, from a second extraction that held about 15% more wire capacitance than sign-off's.
+     - The views carry the SPEF that sign-off extracted from the same final DEF, checked by its SHA-256 (``scripts/check_parasitics_source.py``); the cause is written down in ``runs/019-views-parasitics.rst`` and ``doc/integration.rst``.
+     - run 019 (1.2: 1069.8 ps); the views of every release in ``make signoff``
+   * - RG-2
+     - ``runs/017-routed.png`` shows the top routing layers as one colour over the die, so neither macros, cell density nor the clock tree can be seen.
+     - ``scripts/picture_placement.tcl`` draws the cells, the labelled macros and the clock nets with the routing layers and supplies hidden; 1.3 commits that picture beside the routed one.
+     - ``make grade-pictures``
+   * - RG-3
+     - Mutant survivor 30 (the pending-write fold, source 3 to destination 1) stays a known weakness of the locked bench.
+     - None: the bench is locked.
+     - open (``runs/004-mutants.rst``)

@@ -429,3 +429,59 @@ group              check  SS                     TT                     FF
 
 Every other group moved as the table of the full report shows
 (``compare_views.py build/views_eco/dpc_SS.lib build/views_recovery/dpc_SS.lib``).
+
+Release 1.3
+-----------
+
+Release 1.3 is the design of 1.1 closed at 1.0 GHz (``doc/plan.rst``,
+Release 1.3). Its RTL, ports, pin shapes, pin order, outline and macros are
+those of 1.2, which ``signoff/dpc_grade.toml`` holds against the final
+layout of 1.2 (frozen check, 020). The interface and its cycle behaviour
+are those of 1.1, at a ``clk`` period of 1.000 ns: the locked bench passes
+at that period with the same rates and cycle counts. ``make views-grade``
+builds the views into ``build/views_grade``, from the parasitics of the
+sign-off run of 1.3 (``build/signoff/grade_full``), with the interface
+specification of 1.1 as ``interface.rst`` and both mode SDCs at 1.000 ns.
+Figures marked (020) come from run 020 (``runs/020-release-1.3.rst``).
+
+The port budgets are those of every release, in absolute time: station
+inputs 500 ps, ``port_contain`` 610 ps and outputs 550 ps from the mean
+clock arrival. So the block's pins behave as before, but the logic behind
+them has 111 ps less of the period, and a top that moves to 1.0 GHz must
+still meet those budgets outside. The SS model gives ``clk`` a minimum
+period of 979.4 ps (1.2: 1069.8 ps; 020). Largest table entries over each
+group's pins (``scripts/compare_views.py``, 1.2 / 1.3, ps; the views of 1.2
+as run 019 wrote them, those of 1.3 from run 020):
+
+================== ====== ====================== ====================== ======================
+group              check  SS                     TT                     FF
+================== ====== ====================== ====================== ======================
+``st*_req_valid``  setup  276.4 / 208.2          184.5 / 141.2          128.9 / 101.4
+``st*_req_valid``  hold   167.9 / 195.8          139.0 / 157.3          123.9 / 136.7
+``st*_req_desc``   setup  289.6 / 225.9          193.0 / 149.9          137.2 / 106.9
+``st*_req_desc``   hold   207.3 / 223.8          164.8 / 173.7          144.1 / 147.9
+``st*_rel_valid``  setup  261.9 / 203.7          180.1 / 134.6          132.2 / 98.0
+``st*_rel_valid``  hold   179.8 / 214.9          146.4 / 170.0          128.1 / 150.7
+``port_contain``   setup  44.1 / 9.7             31.6 / 6.1             21.6 / 2.1
+``port_contain``   hold   193.0 / 198.9          153.7 / 152.2          131.9 / 127.3
+``cpl_desc``       late   664.0 / 694.4          468.6 / 490.5          359.9 / 374.6
+``port_block``     late   671.4 / 690.6          480.0 / 498.1          372.6 / 391.8
+``port_block``     early  335.3 / 419.7          252.3 / 310.8          205.9 / 249.7
+``st*_grant_valid`` late  785.5 / 671.1          562.9 / 484.1          437.2 / 380.0
+================== ====== ====================== ====================== ======================
+
+* Setup times at the station inputs fall by 44 to 68 ps at SS: the cones
+  behind them were built faster for the shorter period.
+* Hold times rise by up to 35 ps (``st*_rel_valid`` at SS). Among the
+  functional inputs they fall by 14.5 ps at most (``ring_in_valid``), and
+  ``scan_en`` needs 44.7 ps less against ``clk``. Sign-off's worst hold end
+  at FF is again a ring input, ``ring_in_frame[35]`` to
+  ``u_ring.cross_addr[3]``, at +5.9 ps (020).
+* Clock to output moves both ways, by up to +84 ps early on ``port_block``
+  and -123 ps late on ``ring_out_frame`` at SS. A receiver that met hold or
+  setup with 1.2 by less than these changes must be checked again.
+* The abstract and the Liberty pins are unchanged: the same 746 pins and
+  1,430 arcs in both models.
+
+The full table is in the output of
+``compare_views.py build/views_recovery/dpc_SS.lib build/views_grade/dpc_SS.lib``.

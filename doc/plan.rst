@@ -694,3 +694,154 @@ path of station 1 that missed setup by 6.7 ps on the views' second
 extraction, which holds about 15% more wire capacitance than sign-off's.
 Since run 019 the views carry sign-off's own parasitics, and the SS model
 of the same layout gives 1069.8 ps (``doc/integration.rst``, Views).
+
+Release 1.3: speed grade at 1.0 GHz
+-----------------------------------
+
+Release 1.3 is the design of 1.1 closed at a core clock period of 1.000 ns
+at SS (0.63 V, 100 C), with 5% OCV and 30 ps of setup and 8 ps of hold
+uncertainty, for a faster switch of the same family that wants the block as
+a pin-compatible drop-in. Its RTL is that of 1.1 as ``make eco-source``
+writes it; no RTL change was needed. It has the ports, pin shapes, pin
+order, outline and macros of 1.2, which the ``[frozen]`` table of
+``signoff/dpc_grade.toml`` holds against the final layout of 1.2. Its
+design description, ``build/grade/design.json``, is that of 1.1 with a
+``clk`` period and target of 1.000 ns, so the bench and the workload run at
+1.0 GHz. The constraints are those of the earlier releases, with the period
+of ``clk`` taken from ``DPC_CLK_PERIOD`` (1000 in every step of 1.3 and in
+both modes of its sign-off configuration). The layout goes into
+``build/dpc_grade`` (``grade.mk``), and the final DEFs of 1.0, 1.1 and 1.2
+must still match ``runs/frozen-layouts.sha256``.
+
+Targets
+~~~~~~~
+
+The targets are measured against run 017 (1.2 at 900 MHz):
+
+=================================== ================= ===========================
+figure                              1.2 (run 017)     target for 1.3
+=================================== ================= ===========================
+``period_ns`` of ``clk``, mode func 1.111             at most 1.000
+setup slack at SS                   +42.3 ps          at least 0
+hold slack, every corner and mode   +7.6 ps at FF     at least 0 (locked limit)
+``power_mw``, workload at 1.0 GHz   65.90             at most 74.0
+placed standard cells (sign-off)    76,712            at most 80,000
+``cell_area_um2``                   10,151.8          at most 10,800
+SLVT share of cells                 1.1%              at most 32%
+clock insertion and skew, ``clk``   229.6-288.9 ps,   at most 350 ps and 80 ps
+                                    59.3 ps
+``minimum_period`` of the SS model  1069.8 ps (019)   at most 1,000 ps
+=================================== ================= ===========================
+
+* Power: of the 65.90 mW of 1.2, 48.2 mW are internal and switching power
+  of the cells and macros, which scale with the clock (53.6 mW at 1.0 GHz),
+  and 1.7 mW are leakage. With the 16.0 mW that the specification states
+  for the macros this gives about 71.4 mW. The remaining 2.6 mW are for
+  faster cells (SLVT, larger drives) on the paths that the new period
+  shortens.
+* Cells and area: 1.2 recovered area on paths with slack, which the shorter
+  period takes back, and repair will add buffers and rebuilt cones. 4% more
+  cells and 6% more area than 1.2 leave room for that.
+* Every other target of the specification stays as it is, including the
+  port budgets in absolute time (station inputs 500 ps, ``port_contain``
+  610 ps, outputs 550 ps), which leave the logic behind the ports 111 ps
+  less than at 900 MHz.
+
+Where the time is
+~~~~~~~~~~~~~~~~~
+
+``make grade-path-classes`` times a layout at SS in mode func at 1000 ps and
+sorts the failing ends of ``clk`` by class (``scripts/path_classes.tcl``;
+the class of an end is that of its worst path, taken in the order port,
+SRAM read, SRAM input, containment, station, other). The final layout of
+1.2 on its sign-off parasitics at 1000 ps (020):
+
+=========================== ======== ============ ============== ========== =========================
+class                       ends     worst, ps    TNS, ps        cells      clock, launch to capture
+=========================== ======== ============ ============== ========== =========================
+SRAM read (log and bank     608      -68.7        -12,973.8      25         288.7 to 228.8 ps
+``rdata`` into the pair
+counters and stations)
+free-list counts            766      -68.7        -14,169.3      29         283.5 to 243.2 ps
+(``g_dest[*].u_freelist``)
+station slot logic          464      -56.4        -6,414.3       17         265.6 to 231.7 ps
+containment fold            161      -53.7        -3,717.3       25         284.0 to 216.7 ps
+(pair counters)
+port paths                  14       -61.5        -366.1         11         input at 768.2, capture
+                                                                            221.3 ps
+SRAM input (bank write      16       -22.4        -97.5          21         283.5 to 223.0 ps
+data)
+unsupported-request engine  2        -33.4        -63.7          21         286.9 to 247.4 ps
+=========================== ======== ============ ============== ========== =========================
+
+In every class the time goes to logic. The worst paths carry 880 to
+1,000 ps of cell delay over 11 to 29 cells, and 14 to 31 ps of wire delay.
+No macro is on a failing path: macro to ``rdata`` register has +607 ps at
+1000 ps and register to macro pin +579 ps, since each macro has registers on
+both sides in its wrapper. The clock costs 34 to 67 ps on the worst paths,
+whose capture registers (counters, free lists) sit on earlier leaves than
+their launch registers (log read data, station slots); that is within the
+skew of the tree (59.3 ps over all sinks). The recovery stage of 1.2 had
+sized the cells on these paths down to 35 ps of slack at 1111 ps. The
+station path ``slot_next[2]`` to ``slot_next[0]``, whose miss showed in the
+views of 1.2, is one of the deep station cones (17 cells, 998 ps of cells).
+
+So the fix is where the logic is built and sized, not in placement:
+
+1. Synthesis at 1000 ps. The synthesis of the 1.1 RTL at 1111 ps met its
+   clock by 1 ps in the tool's own layout estimate (69,450 cells); at
+   1000 ps it builds faster cones of about the same size (68,551 cells,
+   12,428 um² against 12,431, missed by 2 ps in that estimate). By that
+   estimate the netlist of 1.2 would start about 110 ps short at 1000 ps
+   (not run).
+2. The stages of 1.2 unchanged, with repair at each stage free to use
+   SLVT and larger drives within the 32% cap.
+3. A recovery margin of 20 ps in the final stage in place of 35 ps, since
+   1.3 needs no room for later ECOs beyond its target of 0.
+
+No macro or station was moved: wire delay on the worst paths is at most
+31 ps. No RTL change was needed, so no patch was written and the review of
+an RTL change did not arise.
+
+The placed database of 1.3 (``6_ties``, ideal clocks, wires estimated from
+placement) has no failing end at 1000 ps; its worst end is an SRAM read
+(``g_bank[2].u_bank.rdata[33]`` to a free-list count) at +61.6 ps (020).
+After the tree and repair the flow's own timing read +34.2 ps at SS, at
+global route -0.2 ps after repair, and sign-off's slack run on the filled
+layout +13.7 ps. The final layout has no failing end either; its worst end
+is a port path, ``st1_req_desc[3]`` to ``g_station[1].u_station.req_refuse[1]``,
+at +12.0 ps (020), which sign-off reports as well. Port paths lost 111 ps
+against 1.2, since their budgets are fixed in absolute time.
+
+Results
+~~~~~~~
+
+Run 020 (``runs/020-release-1.3.rst``) meets every target in one attempt:
+SIGNOFF PASS of ``signoff/dpc_grade.toml`` (29 checks, goals 8 of 8),
+``clk`` at 1.000 ns, setup +12.0 ps at SS (+148.7 TT, +192.4 FF), hold
++5.9 ps at FF, 75,780 placed cells, 10,149.9 um² of cells, 71.61 mW, SLVT
+3.0%, clock insertion 234.6 to 280.0 ps and skew 45.4 ps at SS
+(``make grade-check-clock``). Power by class, 1.2 and 1.3 (mW):
+
+=================================== ======== ======== =====================
+class                               1.2      1.3      1.3 cells
+=================================== ======== ======== =====================
+registers                           11.794   13.183   10,342
+other synthesized cells             3.475    3.836    55,635
+cones rebuilt by setup repair       0.099    0.180    1,618
+setup buffers                       1.430    1.398    4,018
+hold buffers                        0.407    0.470    2,232
+clock tree                          5.990    7.078    679
+clock gates, port buffers, rest     0.694    0.781
+SRAM macros, Liberty                26.011   28.682   12
+SRAM macros, stated                 16.0     16.0
+all                                 65.899   71.608
+=================================== ======== ======== =====================
+
+By threshold voltage, 1.3 has 73,493 LVT cells (19.15 mW, 0.088 mW of
+leakage), 2,243 SLVT cells (7.70 mW, 0.045 mW of leakage) and the 44 RVT
+clock gates; 1.2 had 845 SLVT cells (6.13 mW, 0.026 mW of leakage). In 1.2
+those were the 576 clock tree buffers and 269 other cells. In 1.3 they are
+the 679 clock tree buffers, 831 synthesized cells, 358 cells of cones that
+repair rebuilt, 328 repair buffers and 47 registers. Leakage is taken at TT, as sign-off's power check takes it; at SS it
+is about seven times as much.

@@ -47,6 +47,30 @@ dpc-eco_trigger,setup_slack_ns,0.049008
 dpc-eco_trigger,synth_cells,69438
 dpc-eco_trigger,timed_endpoints,43572
 dpc-eco_trigger,wire_length_um,656189
+dpc-grade,bench_cycles,13413
+dpc-grade,bench_deadlock_cycles,123
+dpc-grade,bench_discard_restart_cycles,32
+dpc-grade,bench_purge_pass_cycles,256
+dpc-grade,bench_rel_rate_pct,100
+dpc-grade,bench_req_rate_pct,100
+dpc-grade,bench_stalled_discard_entries,8
+dpc-grade,bench_ur_drain_cycles,104
+dpc-grade,bench_ur_restart_cycles,24
+dpc-grade,bench_workload_end_ns,3332
+dpc-grade,bench_workload_start_ns,412
+dpc-grade,cell_area_um2,10149.9
+dpc-grade,core_area_um2,23977.5
+dpc-grade,die_area_um2,25362.2
+dpc-grade,excepted_endpoints,20382
+dpc-grade,exceptions,20
+dpc-grade,hold_slack_ns,0.005913
+dpc-grade,max_delays_ns,11
+dpc-grade,period_ns,1
+dpc-grade,power_mw,71.6081
+dpc-grade,setup_slack_ns,0.012037
+dpc-grade,synth_cells,68539
+dpc-grade,timed_endpoints,43488
+dpc-grade,wire_length_um,655604
 dpc-recovery,bench_cycles,12873
 dpc-recovery,bench_deadlock_cycles,120
 dpc-recovery,bench_discard_restart_cycles,32
