@@ -383,7 +383,11 @@ Everything inside is new: placement, clock tree, scan chains, repairs.
 So the timing at the pins changes, within the port budgets, which sign-off's
 checks of the 1.2 layout hold (017). Re-time the block with the views of
 1.2. Largest table entries over each group's pins
-(``scripts/compare_views.py``, 1.1 / 1.2, ps; 017):
+(``scripts/compare_views.py``, 1.1 / 1.2, ps; 017). These come from the
+views of run 017, which carried the second extraction. The views of both
+releases from sign-off's parasitics (run 021) move the same way, for
+example ``st*_req_valid`` setup 205.6 / 276.4 and hold 230.6 / 167.9 ps at
+SS:
 
 ================== ====== ====================== ====================== ======================
 group              check  SS                     TT                     FF

@@ -780,8 +780,9 @@ No macro is on a failing path: macro to ``rdata`` register has +607 ps at
 1000 ps and register to macro pin +579 ps, since each macro has registers on
 both sides in its wrapper. The clock costs 34 to 67 ps on the worst paths,
 whose capture registers (counters, free lists) sit on earlier leaves than
-their launch registers (log read data, station slots); that is within the
-skew of the tree (59.3 ps over all sinks). The recovery stage of 1.2 had
+their launch registers (log read data, station slots). That is the skew
+of the tree (59.3 ps over all sinks) with the 5% derate of the launch and
+capture clock paths on top. The recovery stage of 1.2 had
 sized the cells on these paths down to 35 ps of slack at 1111 ps. The
 station path ``slot_next[2]`` to ``slot_next[0]``, whose miss showed in the
 views of 1.2, is one of the deep station cones (17 cells, 998 ps of cells).

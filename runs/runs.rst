@@ -24,6 +24,7 @@ run stage reached                   WNS           TNS hold  overflow DRC      ce
 018 1.0, 1.1, 1.2 clean checkout    +42.3         0   +7.6  0        0        76,712 10,152 um² of cells, 58.5%
 019 1.2 views on sign-off's SPEF    +42.3         0   +7.6  0        0        76,712 10,152 um² of cells, 58.5%
 020 release 1.3 at 1.0 GHz          +12.0         0   +5.9  0        0        75,780 10,150 um² of cells, 58.5%
+021 1.0 to 1.3 clean checkout       +12.0         0   +5.9  0        0        75,780 10,150 um² of cells, 58.5%
 === =============================== ============= === ===== ======== ======== ====== ==========================
 
 DRC counts the router's violations; 4 (deck) are the sign-off deck's markers.
@@ -50,4 +51,6 @@ Run 019 wrote the views of 1.2 again from sign-off's own parasitics of the same 
 layout and its figures are those of run 017.
 
 Run 020 is the first and signed-off layout of release 1.3 at 1.0 GHz (work tree, flow of commit f813093); its
-figures are recorded under ``dpc-grade``.
+figures are recorded under ``dpc-grade``. Run 021 built all four releases from a clean
+checkout of d74711d and passed the four sign-offs (1.3 with ``--release``) and every own check but the reset
+check of 1.0; its row gives the figures of 1.3.
