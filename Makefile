@@ -156,6 +156,10 @@ include eco/eco.mk
 include recovery.mk
 include grade.mk
 
+# RELEASE 1.4
+
+include base.mk
+
 # HAND-OFF VIEWS
 
 # The views are made from the final layout of VIEW_RESULTS, release 1.0 unless the ECO names its own.

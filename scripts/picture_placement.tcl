@@ -58,6 +58,22 @@ gui::show {
         add_label -position [list $x $y] -anchor center -color white -size 8 [string map {\\ {} [ {} ] {}} $name]
     }
 
+    # SPARE ISLANDS
+    # Only where asked for: each spare cell in the highlight group of its own.
+    if {[info exists ::env(PICTURE_SPARES)]} {
+        set spares 0
+        foreach inst [$block getInsts] {
+            if {[string match spare_* [$inst getName]]} {
+                gui::highlight_inst [$inst getName] $::env(PICTURE_SPARES)
+                incr spares
+            }
+        }
+        puts "picture: $spares spare cells highlighted"
+        if {$spares == 0} {
+            error "no spare cell in $::env(PICTURE_DEF)"
+        }
+    }
+
     # DISPLAY
     gui::set_display_controls "Layers/*" visible false
     gui::set_display_controls "Nets/Power" visible false
