@@ -183,3 +183,51 @@ equivalence-grade-placed:
 
 equivalence-grade:
 	$(call grade_equivalence,final,$(GRADE_RESULTS)/final.v,RTL of 1.3 = its synthesized netlist = final netlist of 1.3)
+
+# RELEASE 1.4
+
+# The netlist of 1.3 against the final netlist of 1.4, which adds spare cells with tied inputs and open outputs.
+# Its spare flops join the scan chains, which the links leave out with scan_en held at 0.
+BASE_EQ_WORK = $(or $(realpath $(BASE_RESULTS)),$(error $(BASE_RESULTS) does not exist))/eqcheck
+.PHONY: equivalence-base equivalence-base-placed
+
+# The spare flops have no partner in the synthesized netlist, and a strict link refuses them. eqcheck's 'unread:
+# spare' needs registers with resets, which this design does not have, so the layout link reads a copy without
+# the free spares (scripts/drop_spares.py). Their outputs are open or feed only scan inputs, which the links hold
+# still with scan_en at 0; the scan flush runs through the spare flops.
+# Chain (folder name, layout netlist, what was proved)
+define base_equivalence
+	rm -rf $(BASE_EQ_WORK)/$(1) && mkdir -p $(BASE_EQ_WORK)/$(1)
+	$(call eq_rtl_job,$(BASE_EQ_WORK)/$(1)/rtl,$(GRADE_NETLIST),$(shell python3 scripts/eco_design.py --files $(ECO_SOURCE)/design.json),$(GRADE_RESULTS)/synth)
+	$(call eq_run,$(BASE_EQ_WORK)/$(1)/rtl)
+	python3 scripts/drop_spares.py $(2) $(BASE_EQ_WORK)/$(1)/no_spares.v
+	$(call eq_layout_job,$(BASE_EQ_WORK)/$(1)/layout,$(GRADE_NETLIST),$(BASE_EQ_WORK)/$(1)/no_spares.v)
+	$(call eq_run,$(BASE_EQ_WORK)/$(1)/layout)
+	@test "$$(cat $(BASE_EQ_WORK)/$(1)/rtl/status)" = 0 && test "$$(cat $(BASE_EQ_WORK)/$(1)/layout/status)" = 0
+	@echo "equivalence proved: $(3)"
+endef
+
+# Their layouts are prerequisites in base.mk.
+equivalence-base-placed:
+	$(call base_equivalence,placed,$(BASE_RESULTS)/6_spares.v,RTL of 1.4 = its synthesized netlist = placed netlist of 1.4)
+
+equivalence-base:
+	$(call base_equivalence,final,$(BASE_RESULTS)/final.v,RTL of 1.4 = its synthesized netlist = final netlist of 1.4)
+
+# RELEASE 1.4.1
+
+# The patched RTL against its own synthesis, and that netlist against the final netlist of the metal-only change,
+# which is the layout of 1.4 with spares rewired. As in the ECO of 1.1, the synthesis of the patched RTL drops
+# seven registers of a pair counter (5, 5) that the layout keeps, so the layout link runs in mode replace.
+METAL_EQ_WORK = $(or $(realpath $(METAL_RESULTS)),$(error $(METAL_RESULTS) does not exist))/eqcheck
+.PHONY: equivalence-metal
+
+equivalence-metal:
+	rm -rf $(METAL_EQ_WORK) && mkdir -p $(METAL_EQ_WORK)
+	$(call eq_rtl_job,$(METAL_EQ_WORK)/rtl,$(METAL_NETLIST),$(shell python3 scripts/eco_design.py --files $(METAL_SOURCE)/design.json),$(dir $(METAL_NETLIST)))
+	$(call eq_run,$(METAL_EQ_WORK)/rtl)
+	python3 scripts/drop_spares.py $(METAL_RESULTS)/final.v $(METAL_EQ_WORK)/final_no_spares.v
+	$(call eq_layout_job,$(METAL_EQ_WORK)/layout,$(METAL_NETLIST),$(METAL_EQ_WORK)/final_no_spares.v,$(EQ_ECO_LAYOUT_KEYS))
+	$(call eq_run,$(METAL_EQ_WORK)/layout)
+	@test "$$(cat $(METAL_EQ_WORK)/rtl/status)" = 0 && test "$$(cat $(METAL_EQ_WORK)/layout/status)" = 0
+	@echo "equivalence proved: patched RTL of 1.4.1 = its synthesized netlist = final netlist of 1.4.1"
