@@ -489,3 +489,53 @@ group              check  SS                     TT                     FF
 
 The full table is in the output of
 ``compare_views.py build/views_recovery/dpc_SS.lib build/views_grade/dpc_SS.lib``.
+
+Release 1.4
+-----------
+
+Release 1.4 is 1.3 laid out again with 59 islands of spare cells
+(``doc/plan.rst``, Release 1.4). Its RTL, interface and cycle behaviour
+are those of 1.3, and its ports, pin shapes, pin order and outline are held
+against the final layout of 1.3 (frozen check, 023). ``make views-base``
+builds the views into ``build/views_base`` from the parasitics of the
+sign-off run of 1.4 (``build/signoff/base_full``), with the interface
+specification of 1.1. Figures marked (023) come from run 023.
+
+Nothing changed at the pins: the same 746 pins and 1,430 arcs, and the SS
+model gives ``clk`` a minimum period of 978.8 ps (1.3: 979.4 ps; 023). Each
+group's largest table entry moved by less than 30 ps against 1.3, except
+the setup of ``scan_en`` against ``clk``, which fell by 116.7 ps at SS
+(538.7 to 422.0 ps), and the clock to output of ``cpl_valid`` and
+``port_block``, which rose by 19 to 25 ps late and early at SS
+(``compare_views.py build/views_grade/dpc_SS.lib build/views_base/dpc_SS.lib``).
+The spare flops sit on the scan chains, so ``scan_out[0]`` comes from a
+spare flop in the shift mode's hold report; that is expected.
+
+Metal-only changes
+~~~~~~~~~~~~~~~~~~
+
+1.4 and the releases built on it can take a change in the metal and via
+layers alone. The spares are named ``spare_NN_KIND_N`` (island NN), their
+inputs sit on the island's tie nets ``spare_NN_low_*`` and their outputs
+are open; the spare flops are clocked and on the scan chains. A change is
+made so:
+
+1. Write the RTL change as a patch in ``eco/`` on top of those before it,
+   with its bench change, and synthesize the patched RTL (``make
+   metal-synth`` shows the pattern).
+2. State the new logic on the kit's gates in a rules file (as
+   ``eco/drain_floor.spares``): the registers that it reads, the gates, and
+   the registers whose outputs are split, with the ends whose loads take
+   the new value.
+3. ``scripts/eco_spares.py`` maps the rules onto the nearest free spares of
+   the final netlist and refuses a load that reaches both the named ends
+   and others; ``flow/metal_eco.tcl`` rewires the database and routes only
+   the nets whose pins changed.
+4. Sign off with a configuration whose ``[frozen]`` table keeps
+   ``base_layers`` and ``clock_tree`` against the layout before the change
+   (as ``signoff/dpc_metal.toml``), prove the equivalence chain, and run
+   the scan flush and the reset check on the new netlist.
+
+A change must keep within the setup slack of the paths it touches, since
+it can neither buffer nor resize. 1.4 keeps at least 10 ps on every end at
+SS, and most paths from configuration registers have far more.

@@ -846,3 +846,194 @@ those were the 576 clock tree buffers and 269 other cells. In 1.3 they are
 the 679 clock tree buffers, 831 synthesized cells, 358 cells of cones that
 repair rebuilt, 328 repair buffers and 47 registers. Leakage is taken at TT, as sign-off's power check takes it; at SS it
 is about seven times as much.
+
+Release 1.4: spare cells
+------------------------
+
+Release 1.3 holds no spare cells, so a fault found after its base masks are
+made would need a new set of base masks. Release 1.4 is 1.3 laid out again
+with islands of spare cells, so that a later change can be made in the
+metal and via layers alone. Its RTL is that of 1.1 as ``make eco-source``
+writes it, at 1.000 ns, and it shares the synthesized netlist of 1.3 and
+the placed and repaired database of 1.3 (stage ``6_ties``). The spares are
+added to that database by ``flow/spares.tcl`` (stage ``6_spares``), and the
+later stages of 1.3 (tree, repair, routing, fill and the final stage on
+sign-off's parasitics) run in ``build/dpc_base`` (``base.mk``). The
+``[frozen]`` table of ``signoff/dpc_base.toml`` holds the ports, pin
+shapes, pin order and outline against the final layout of 1.3, whose DEF
+joins ``runs/frozen-layouts.sha256``.
+
+Spare kit
+~~~~~~~~~
+
+We size the kit from the one change that this block has had. Release 1.1
+made two changes with 61 cells: 23 inverters, 16 AO32, 13 two- and
+three-input ANDs, 4 NOR2, 3 ORs, an OAI22 and an OA331. Spares are simple
+gates, so a complex cell takes several of them. An AO32 takes five (two
+NAND2 and an inverter for the three-input term, a NAND2 for the two-input
+term, a NAND2 to join them), an AND2 two, an AND3 or an OR three to five.
+Mapped so, the two changes take about 146 gates, of which about 55 are
+inverters, and the trigger change alone about 135. A spare NAND2 or NOR2
+with its inputs joined serves as an inverter where the islands' inverters
+run short. One island holds:
+One island holds:
+
+================ ===== =============================================
+cell             count use
+================ ===== =============================================
+INVx2            8     polarity, and drive of a split net
+BUFx4            2     drive of a long or loaded net
+NAND2x1          6     two-input logic
+NOR2x1           6     two-input logic
+AOI21x1, OAI21x1 2, 2  and-or, or-and
+AOI22x1, OAI22x1 1, 1  two-way selection
+XOR2x1           1     compare, parity
+SDFHx1           2     state
+TIELOx1          4     inputs tied low, about 15 pins each
+================ ===== =============================================
+
+That is 29 gates and 2 flops, 3.6 um² with the ties. ``flow/spares.tcl``
+finds the free space by query: it fills bins of 2 um with the area of the
+rows, less macros, blockages and placed cells, and places islands by a
+greedy cover. Each island goes to the bin whose 6 um square holds at least
+twice an island and reaches the most bins of logic not yet reached within
+17 um, until every bin is reached. Legalization then moved cells by up to
+5.9 um, but mostly the islands' own cells around their centres, and the
+check measures from each cell to the nearest island centre, which is
+stricter than to the nearest spare. On the placed database of 1.3 this
+gives 59 islands (1,829 spare cells and 236 ties). ``make
+base-check-spares`` reads on the final layout of 1.4 that every standard
+cell has an island within 16.0 um, two islands (58 gates) within 28 um,
+four (116 gates) within 44 um and six (174 gates, both changes of 1.1)
+within 54 um (run 023). At SS a 54 um wire on M3 adds about 15 ps.
+
+* Gate inputs are tied low to the island's own tie cells and outputs are
+  left open. Gates, ties and tie nets are ``dont_touch``, so that repair and
+  the power recovery of the final stage leave them as they are.
+* The spare flops are clocked. They hang on ``clk`` before the tree stage,
+  so the tree builder balances them with the registers, and a change that
+  uses one only rewires its data pins and keeps the clock tree. They stay
+  free of ``dont_touch``, which the tree builder refuses on a sink.
+* No flop of this design has an asynchronous reset. A used spare flop gets
+  its synchronous reset as every register here does, through spare gates on
+  its data input: a NOR2 with ``rst`` for a plain register, and for one
+  that also holds, an AOI22 as the hold multiplexer followed by a NOR2 with
+  ``rst``.
+* The spare flops take ``scan_en`` from the nearest scan-enable buffer and
+  are stitched into the chains of ``clk`` in the spares stage, each ahead
+  of the nearest register whose scan input comes straight from another
+  register (no chain end and no synchronizer pair is split), so that the
+  chains of ``clk`` keep lengths within one of each other (1,477 or 1,478).
+  The tree stage stitches every chain again along the clock leaves, as in
+  1.2. A used spare flop stays on its chain.
+
+Setup margin
+~~~~~~~~~~~~
+
+A metal-only change can add no buffer and resize no cell, so the paths that
+it touches must have their slack from the start. 1.4 keeps 10 ps of setup
+slack at SS at sign-off on every end (a goal of ``signoff/dpc_base.toml``),
+and its final stage recovers power only beyond 25 ps (20 ps in 1.3). A
+change is then planned on paths that have more slack than its gates and
+wires add; the paths from configuration registers, where most changes of
+this kind fall, have far more.
+
+Targets
+~~~~~~~
+
+=================================== ================= ===========================
+figure                              1.3 (run 020)     target for 1.4
+=================================== ================= ===========================
+``period_ns`` of ``clk``, mode func 1.000             at most 1.000
+setup slack at SS                   +12.0 ps          at least +10 ps (margin)
+hold slack, every corner and mode   +5.9 ps at FF     at least 0
+``power_mw``, workload at 1.0 GHz   71.61             at most 74.0
+placed standard cells, spares in    75,780            at most 80,000
+``cell_area_um2``, spares in        10,149.9          at most 10,800
+SLVT share of cells                 3.0%              at most 32%
+clock insertion and skew, ``clk``   234.6-280.0 ps,   at most 350 ps and 80 ps
+                                    45.4 ps
+``minimum_period`` of the SS model  979.4 ps          at most 1,000 ps
+distance of a cell to an island     none              at most 20 um
+=================================== ================= ===========================
+
+Results
+~~~~~~~
+
+Run 023 (``runs/023-release-1.4.rst``) meets every target: SIGNOFF PASS of
+``signoff/dpc_base.toml`` (29 checks, goals 8 of 8), ``clk`` at 1.000 ns,
+setup +11.7 ps at SS (+138.0 TT, +176.2 FF), hold +7.1 ps at FF, 78,467
+placed cells and 10,389.5 um² with the spares, 71.61 mW, SLVT 2.9%, clock
+insertion 241.5 to 287.5 ps and skew 46.0 ps at SS, IR drop 2.10% on VDD
+and 2.12% on VSS, a minimum period of 978.8 ps in the SS model, and every
+cell within 16.0 um of an island.
+
+Release 1.4.1: metal-only change
+--------------------------------
+
+The faster switch that runs this block at 1.0 GHz needs up to 28 core
+cycles after a port is blocked before its crossbar stops forwarding that
+port's queued requests. With a drain time below that, the UR engine could
+answer with an Unsupported Request a request that the crossbar still
+delivers. In 1.4.1, values of ``DRAIN_CYCLES`` below 32 act as 32 (before,
+below 16 acted as 16); reads still return the value written, and the reset
+value stays 64. The RTL change is ``eco/drain_floor.patch``, applied to the
+sources of 1.1 after ``eco/trigger.patch`` and ``eco/purge_gate.patch``. It
+changes one comparison in ``dpc_regs`` and the register's row in the copy
+of the interface specification that the views of 1.4.1 carry. The bench
+change is ``eco/drain_floor_bench.patch``: the model's effective drain, and
+a directed test that writes 0, 16, 31 and 33 and sees drains of 32, 32, 32
+and 33 cycles, reading each value back.
+
+The layout change
+~~~~~~~~~~~~~~~~~
+
+Synthesis folds the floor into the drain comparators of the sixteen
+destinations, so the raised setting has no net of its own in the layout.
+The change splits the register instead. ``eco/drain_floor.spares`` states
+the logic on spare gates: a setting below 32 is ``~(d5 | ... | d11)``
+(three NAND2, two NOR2, an inverter and a NAND2), bits 0 to 4 are cleared
+then and bit 5 is set (a NOR2 or NAND2 and an inverter each).
+``scripts/eco_spares.py`` reads the final netlist of 1.4, follows the
+outputs of ``drain_setting[0]`` to ``[5]`` through buffers and inverters,
+and sorts their loads:
+
+* loads whose whole cone ends on ``u_ur.drained[*]`` stay on the old net,
+  which a spare inverter now drives with the raised value;
+* every other load (the read-back, the register's own hold, the next scan
+  input) moves to a new net that the register drives, through a spare
+  inverter where it sat behind one.
+
+A gate whose cone reaches both kinds stops the script. The gates are taken
+from the nearest islands to the registers. Since the raised value of a
+setting is again a setting that passes the floor of 16 unchanged, the old
+comparators give the new function. A load whose cone reaches the drain
+timers and any other register or an output port stops the script, which
+``make metal-map-selftest`` shows on a small netlist. ``flow/metal_eco.tcl`` makes the
+connections on the final database of 1.4, lifting ``dont_touch`` only for
+the move, destroys the wires of the nets whose pins changed and routes
+them again (incremental global route, then detailed route). No cell is
+added, removed, moved or resized, and the fill stays. The equivalence
+chain proves the patched RTL equal to its own synthesis and that netlist
+equal to the final netlist of 1.4.1, and sign-off's ``[frozen]`` table of
+``signoff/dpc_metal.toml`` holds the base layers, the clock tree, the
+ports, pins and outline against 1.4.
+
+Targets
+~~~~~~~
+
+=================================== ================================================
+figure                              target for 1.4.1
+=================================== ================================================
+cells added, removed, moved,        0
+resized
+nets rerouted                       at most 100
+setup at SS, hold at every corner   at least 0
+``power_mw``                        at most 74.0
+equivalence                         patched RTL = its synthesis = ECO netlist, and
+                                    sign-off's equiv and rtl checks
+bench on the patched RTL, 1.000 ns  passes, 100% request and release rate,
+                                    coverage and mutants at their bars
+reset check and scan flush          pass on the ECO netlist
+``minimum_period`` of the SS model  at most 1,000 ps
+=================================== ================================================

@@ -25,6 +25,8 @@ run stage reached                   WNS           TNS hold  overflow DRC      ce
 019 1.2 views on sign-off's SPEF    +42.3         0   +7.6  0        0        76,712 10,152 um² of cells, 58.5%
 020 release 1.3 at 1.0 GHz          +12.0         0   +5.9  0        0        75,780 10,150 um² of cells, 58.5%
 021 1.0 to 1.3 clean checkout       +12.0         0   +5.9  0        0        75,780 10,150 um² of cells, 58.5%
+022 1.4 trial, spares unstitched    +33.4         0   +5.8  0        0        78,186 10,460 um² of cells
+023 release 1.4 with spares         +11.7         0   +7.1  0        0        78,467 10,389 um² of cells, 59.5%
 === =============================== ============= === ===== ======== ======== ====== ==========================
 
 DRC counts the router's violations; 4 (deck) are the sign-off deck's markers.
@@ -54,3 +56,7 @@ Run 020 is the first and signed-off layout of release 1.3 at 1.0 GHz (work tree,
 figures are recorded under ``dpc-grade``. Run 021 built all four releases from a clean
 checkout of d74711d and passed the four sign-offs (1.3 with ``--release``) and every own check but the reset
 check of 1.0; its row gives the figures of 1.3.
+
+Run 022 was the first layout of release 1.4, with the spare flops' scan inputs left to the tree stage; it passed
+sign-off but its placed database failed our own checks, so it was replaced. Run 023 is the signed-off layout of
+1.4 (work tree, flow of commit 469f36e); its figures are recorded under ``dpc-base``.

@@ -23,6 +23,30 @@ dpc,setup_slack_ns,0.056699
 dpc,synth_cells,69532
 dpc,timed_endpoints,43572
 dpc,wire_length_um,650229
+dpc-base,bench_cycles,13413
+dpc-base,bench_deadlock_cycles,123
+dpc-base,bench_discard_restart_cycles,32
+dpc-base,bench_purge_pass_cycles,256
+dpc-base,bench_rel_rate_pct,100
+dpc-base,bench_req_rate_pct,100
+dpc-base,bench_stalled_discard_entries,8
+dpc-base,bench_ur_drain_cycles,104
+dpc-base,bench_ur_restart_cycles,24
+dpc-base,bench_workload_end_ns,3332
+dpc-base,bench_workload_start_ns,412
+dpc-base,cell_area_um2,10389.5
+dpc-base,core_area_um2,23977.5
+dpc-base,die_area_um2,25362.2
+dpc-base,excepted_endpoints,20382
+dpc-base,exceptions,20
+dpc-base,hold_slack_ns,0.007133
+dpc-base,max_delays_ns,11
+dpc-base,period_ns,1
+dpc-base,power_mw,71.6063
+dpc-base,setup_slack_ns,0.01169
+dpc-base,synth_cells,68539
+dpc-base,timed_endpoints,43724
+dpc-base,wire_length_um,658750
 dpc-eco_trigger,bench_cycles,12873
 dpc-eco_trigger,bench_deadlock_cycles,120
 dpc-eco_trigger,bench_discard_restart_cycles,32
