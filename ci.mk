@@ -4,8 +4,8 @@
 .PHONY: ci function check-place check-place-selftest
 
 # Function checks of the sign-off command: locked limits, design description, testbench, mutants. CI runs them on
-# the RTL of release 1.1 with the bench at the period of release 1.3 (function-grade); with those of 1.0 too it took
-# 24 min against the 20 minute aim, so the frozen RTL's function checks run in make signoff only.
+# the RTL and bench of release 1.4.1 at 1000 ps (function-metal); with those of 1.0 too it took 24 min against the
+# 20 minute aim, so the frozen RTL's function checks run in make signoff only.
 function:
 	signoff run signoff/dpc.toml --only lock,design,bench,coverage,mutants -j 4 --out $(BUILD)/signoff/function
 
@@ -34,12 +34,13 @@ check-place-selftest: $(RESULTS)/5_place.odb
 	    || { echo "placed design check failed for another reason"; tail -5 $(RESULTS)/5_check_selftest.log; exit 1; }
 	@echo "placed design check self-test passed: the unmatched constraint was refused"
 
-# CI places and checks the design that ships, release 1.3, and runs the function checks on its RTL with the bench
-# at its period. The self-tests of the own checks run on the placement of release 1.0, which takes about a minute;
-# the checks of that placement and of the placement of 1.2 run in make signoff.
-CI_STEPS := tech-check-selftest tech-check function-grade grade-place grade-check-place check-place-selftest \
-    grade-check-floorplan grade-check-straps grade-check-vt-placed grade-exceptions exceptions-selftest xcheck \
-    grade-xcheck-placed grade-scan-flush-placed scan-flush-selftest equivalence-grade-placed equivalence-selftest grade-early
+# CI places and checks the design that ships, release 1.4 (the placed database of 1.3 with its spares), and runs
+# the function checks on the RTL and bench of release 1.4.1 at its period. The self-tests of the own checks run on
+# the placement of release 1.0, which takes about a minute; the checks of that placement run in make signoff.
+CI_STEPS := tech-check-selftest tech-check function-metal base-spares base-check-place check-place-selftest \
+    base-check-floorplan grade-check-straps base-check-vt-placed base-check-spares-placed base-check-spares-selftest \
+    grade-exceptions exceptions-selftest xcheck base-xcheck-placed base-scan-flush-placed scan-flush-selftest \
+    equivalence-base-placed equivalence-selftest metal-map-selftest base-early
 
 # Every step runs even after a failure, so one landing shows all that is broken. A step whose name is a key of
 # signoff/pending is an open item: it still runs, and counts as open while it fails. Listed and passing is a fault.
