@@ -264,3 +264,96 @@ of 1.1, so it had no RTL review of its own.
      - Mutant survivor 30 (the pending-write fold, source 3 to destination 1) stays a known weakness of the locked bench.
      - None: the bench is locked.
      - open (``runs/004-mutants.rst``)
+
+Review of release 1.3 (for releases 1.4 and 1.4.1)
+--------------------------------------------------
+
+The review of release 1.3 gave four findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 34 20
+
+   * - ID
+     - finding
+     - fix
+     - covered by
+   * - R3-1
+     - The README opens with the floorplan diagram, not with a picture of the layout.
+     - The README opens with ``doc/layout.png``, the final layout of 1.4 at half the scale of ``runs/023-placed.png``: cells, labelled macros, clock nets and spare islands. The diagram stays in the plan.
+     - ``make base-pictures``
+   * - R3-2
+     - The mutants give 27 of 30 for 1.2 and 28 of 30 for 1.3 on the same RTL and locked bench.
+     - The two runs drew the same 30 mutants with the same seeds. Mutant 30 (bit 49 of the pending-write fold) changed: it survived at 1.111 ns and was caught by ``test=random,seed=2`` at 1.000 ns. ``ring_clk`` stays at 10 ns, so a shorter ``clk`` period changes how the ring's events interleave with the core's cycles in the random runs. It is caught by chance, not by a test aimed at it.
+     - ``runs/023-release-1.4.rst``
+   * - R3-3
+     - The README gives the IR drop of 1.3 as one figure.
+     - Both rails are given for every release (1.3: 2.20% VDD, 2.09% VSS).
+     - README, targets
+   * - R3-4
+     - Mutant survivor 30 stays a known weakness of the locked bench.
+     - None: the bench is locked.
+     - open (``runs/004-mutants.rst``)
+
+Review of the spare plan and the change of 1.4.1
+------------------------------------------------
+
+The plan of releases 1.4 and 1.4.1 and the RTL change were read by a
+reviewer who had no part in them, with the routed netlist of 1.4 and the
+trial of the change at hand. The reviewer worked the spare logic by hand
+for nine settings and compared all 52 changed register inputs of the trial
+netlist against 1.4 in a bit-parallel simulation, which agreed. Eleven
+findings followed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 34 20
+
+   * - ID
+     - finding
+     - fix
+     - covered by
+   * - RM-1 (high)
+     - The switch's only timed obligation is "within ``DRAIN_CYCLES - 16`` cycles", 16 cycles at the new floor, while the change is made for a crossbar that needs 28 cycles.
+     - The 28 cycles are for the crossbar to stop forwarding the requests that it holds for the blocked port, which the drain time must cover; the specification now says so where it defines ``DRAIN``. The ``DRAIN - 16`` obligation is about traffic from the port's own link and the release takes, which the change does not touch. The bench's switch model does not stop forwarding 28 cycles late, so that case is not simulated.
+     - bench ``test=ur,drain_floor`` (drain of exactly 32 at 0, 16 and 31); the late crossbar stays open
+   * - RM-2 (medium)
+     - A write that lands while a drain time runs changes it, which the specification did not say (older than 1.4.1).
+     - The specification states the rule (a write applies at once; a drain that has run for the new ``DRAIN`` ends in the next cycle) and that software must not lower the register while a port is contained.
+     - bench ``test=ur,drain_floor``, writes during a drain
+   * - RM-3 (low)
+     - ``DRAIN_CYCLES - 16`` and the drain bound use the raw register value.
+     - ``DRAIN`` is defined once, as the register raised to 32, and the obligation and the bound use it.
+     - interface specification of 1.4.1
+   * - RM-4 (medium)
+     - The kit sizing took an AO32 as three gates and about 40 inverters; an AO32 takes at least four, and the mapping needs about 55 inverters.
+     - Sizing redone per cell type: about 146 gates for both changes of 1.1; six islands (174 gates) lie within 54 um of every cell, and spare NAND2 and NOR2 can serve as inverters.
+     - ``make base-check-spares`` (run 023)
+   * - RM-5 (low)
+     - ``scripts/eco_spares.py`` kept a gate that reaches the drain timers and an output port, and moved a load that reaches the timers through another register.
+     - Output ports count as other ends, so the first case stops the script. The second is left to the rules: a path from the register to the timers through another register must be named in them. In 1.4 no path from the setting reaches a port or another register ahead of the timers.
+     - ``make metal-map-selftest``; the second case stays a weakness of the script
+   * - RM-6 (low)
+     - The buffers that the mapper follows missed the hold buffers (``HB*xp67``) and small inverters; it stopped on them.
+     - The mapper has its own pattern, which takes every drive.
+     - run 024 (the mapping of 1.4.1)
+   * - RM-7 (low)
+     - The ECO stage's timing lines carried no wires.
+     - The stage writes its extraction as SPEF and reads it back; sign-off's slack check gives the figures.
+     - run 024
+   * - RM-8 (low)
+     - The plan gave 3 um to legalization, which moved cells by up to 5.9 um.
+     - The plan says so; the check measures to island centres, which is stricter than to the nearest spare.
+     - ``make base-check-spares``
+   * - RM-9 (medium)
+     - The built database of 1.4 predated the stitching of the spare flops; its placed check failed on 118 open scan inputs.
+     - 1.4 was laid out again with the spare flops stitched in the spares stage (run 023); the placed checks pass.
+     - CI (``base-check-place``, ``base-check-floorplan``, ``base-scan-flush-placed``)
+   * - RM-10 (low)
+     - An AOI21 cannot reset a spare flop that also holds.
+     - The plan names an AOI22 and a NOR2 for that case.
+     - ``doc/plan.rst``
+   * - RM-11 (low)
+     - The directed test wrote only 0, 16, 31 and 33.
+     - Settings 96 and 2049 and writes during a drain were added.
+     - bench ``test=ur,drain_floor``

@@ -95,6 +95,30 @@ dpc-grade,setup_slack_ns,0.012037
 dpc-grade,synth_cells,68539
 dpc-grade,timed_endpoints,43488
 dpc-grade,wire_length_um,655604
+dpc-metal,bench_cycles,13493
+dpc-metal,bench_deadlock_cycles,123
+dpc-metal,bench_discard_restart_cycles,32
+dpc-metal,bench_purge_pass_cycles,256
+dpc-metal,bench_rel_rate_pct,100
+dpc-metal,bench_req_rate_pct,100
+dpc-metal,bench_stalled_discard_entries,8
+dpc-metal,bench_ur_drain_cycles,104
+dpc-metal,bench_ur_restart_cycles,24
+dpc-metal,bench_workload_end_ns,3332
+dpc-metal,bench_workload_start_ns,412
+dpc-metal,cell_area_um2,10389.5
+dpc-metal,core_area_um2,23977.5
+dpc-metal,die_area_um2,25362.2
+dpc-metal,excepted_endpoints,20382
+dpc-metal,exceptions,20
+dpc-metal,hold_slack_ns,0.007133
+dpc-metal,max_delays_ns,11
+dpc-metal,period_ns,1
+dpc-metal,power_mw,71.6064
+dpc-metal,setup_slack_ns,0.01169
+dpc-metal,synth_cells,67926
+dpc-metal,timed_endpoints,43724
+dpc-metal,wire_length_um,658943
 dpc-recovery,bench_cycles,12873
 dpc-recovery,bench_deadlock_cycles,120
 dpc-recovery,bench_discard_restart_cycles,32
