@@ -539,3 +539,33 @@ made so:
 A change must keep within the setup slack of the paths it touches, since
 it can neither buffer nor resize. 1.4 keeps at least 10 ps on every end at
 SS, and most paths from configuration registers have far more.
+
+Release 1.4.1
+-------------
+
+Release 1.4.1 is 1.4 with one register change made in the metal and via
+layers alone (``doc/plan.rst``, Release 1.4.1): values of
+``DRAIN_CYCLES`` below 32 act as 32, since the crossbar of the 1.0 GHz
+switch needs up to 28 core cycles after a port is blocked to stop
+forwarding that port's queued requests. Reads still return the value
+written, and the reset value stays 64. The interface specification that
+the views of 1.4.1 carry (``build/views_metal/interface.rst``, from
+``eco/drain_floor.patch``) has the new ``DRAIN_CYCLES`` row, defines the
+drain time once and states that software must not lower ``DRAIN_CYCLES``
+while a port is contained. Software that wrote settings of 16 to 31 now
+gets a drain of 32 cycles; a top that counted on a shorter drain must
+allow for it.
+
+Ports, pin shapes, pin order, outline, the base layers and the clock tree
+are held against the final layout of 1.4 (frozen check, 025). ``make
+views-metal`` builds the views into ``build/views_metal`` from the
+parasitics of the sign-off run of 1.4.1 (``build/signoff/metal_full``).
+Figures marked (025) come from run 025.
+
+Nothing changed at the pins: the same 746 pins and 1,430 arcs, no table
+entry of the SS model moved by more than 0.5 ps against 1.4, and the SS
+model gives ``clk`` a minimum period of 978.8 ps, as 1.4 (025;
+``compare_views.py build/views_base/dpc_SS.lib build/views_metal/dpc_SS.lib``).
+The views of 1.3 were not built in that run, so the comparison of 1.4.1
+with 1.3 (``make views-metal-compare``) was not run; 1.4 against 1.3 is
+given above.

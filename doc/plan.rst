@@ -982,8 +982,12 @@ sources of 1.1 after ``eco/trigger.patch`` and ``eco/purge_gate.patch``. It
 changes one comparison in ``dpc_regs`` and the register's row in the copy
 of the interface specification that the views of 1.4.1 carry. The bench
 change is ``eco/drain_floor_bench.patch``: the model's effective drain, and
-a directed test that writes 0, 16, 31 and 33 and sees drains of 32, 32, 32
-and 33 cycles, reading each value back.
+a directed test (``test=drain_floor``, in the bench's run
+``+test=ur,drain_floor``) that writes 31, 16, 0, 33, 96 and 2049, reads
+each value back and sees drains of 32, 32, 32, 33, 96 and 2049 cycles
+beyond the engine's latency at the reset value, then makes five writes
+while a drain time runs, which move its end to the new effective drain or
+to the next cycle where it has already run that long.
 
 The layout change
 ~~~~~~~~~~~~~~~~~
@@ -1037,3 +1041,22 @@ bench on the patched RTL, 1.000 ns  passes, 100% request and release rate,
 reset check and scan flush          pass on the ECO netlist
 ``minimum_period`` of the SS model  at most 1,000 ps
 =================================== ================================================
+
+Results
+~~~~~~~
+
+Run 025 (``runs/025-release-1.4.1.rst``, a clean checkout of 521320e)
+meets every target: SIGNOFF PASS of ``signoff/dpc_metal.toml`` with
+``--release`` (29 checks, goals 11 of 11), 0 cells added, removed, moved
+or resized, 45 nets rerouted, 0 changes in the base layers and the clock
+tree, setup +11.7 ps at SS (the changed paths +87.4 ps), hold +7.1 ps at
+FF, 71.61 mW, the bench with ``test=ur,drain_floor`` passing at 1.000 ns
+with 100% request and release rate, 99.26% of lines and 98.9% of
+branches, mutants 28 of 30 and 17 of 20, the equivalence chain proved,
+the reset check and the scan flush passing on the ECO netlist, and a
+minimum period of 978.8 ps in the SS model. The change used 22 spare gates
+of islands 14 and 19, and the other 1,807 spare cells stay free. Island
+14 has no free NOR2 or inverter left; the spare check still finds every
+cell within 16.0 um of an island, since its reach counts islands, not
+free gates. Run 024 in the work tree wrote the record that run 025
+matched.

@@ -27,6 +27,8 @@ run stage reached                   WNS           TNS hold  overflow DRC      ce
 021 1.0 to 1.3 clean checkout       +12.0         0   +5.9  0        0        75,780 10,150 um² of cells, 58.5%
 022 1.4 trial, spares unstitched    +33.4         0   +5.8  0        0        78,186 10,460 um² of cells
 023 release 1.4 with spares         +11.7         0   +7.1  0        0        78,467 10,389 um² of cells, 59.5%
+024 release 1.4.1, metal-only ECO  +11.7         0   +7.1  0        0        78,467 10,389 um² of cells, 59.5%
+025 1.4, 1.4.1 clean checkout      +11.7         0   +7.1  0        0        78,467 10,389 um² of cells, 59.5%
 === =============================== ============= === ===== ======== ======== ====== ==========================
 
 DRC counts the router's violations; 4 (deck) are the sign-off deck's markers.
@@ -60,3 +62,9 @@ check of 1.0; its row gives the figures of 1.3.
 Run 022 was the first layout of release 1.4, with the spare flops' scan inputs left to the tree stage; it passed
 sign-off but its placed database failed our own checks, so it was replaced. Run 023 is the signed-off layout of
 1.4 (work tree, flow of commit 469f36e); its figures are recorded under ``dpc-base``.
+
+Run 024 is the metal-only change of release 1.4.1 on the final layout of run 023 (work tree, flow of commit
+6af43f4); its figures are recorded under ``dpc-metal`` (committed in 521320e), but its report was lost with the
+machine before it was read. Run 025 built all six layouts from a clean checkout of 521320e and passed the
+sign-offs of 1.0, 1.1, 1.4 and 1.4.1 (1.4 and 1.4.1 with ``--release``) and every own check but the reset check
+of 1.0; its row gives the figures of 1.4.1, whose timing, power, cell and area figures equal those of 1.4.
