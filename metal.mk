@@ -148,3 +148,12 @@ metal-map-selftest: scripts/eco_spares.py
 	    echo "spare mapping split a gate that feeds a drain timer and a port"; exit 1; fi
 	@grep "can't be split" $(METAL_RESULTS)/selftest/shared.log
 	@echo "spare mapping self-test passed: the shared gate was refused"
+
+# PICTURES
+
+# runs/025-eco.png and runs/025-eco-zoom.png: the change of 1.4.1 over the die and over its window, with the
+# routed wires of the nets that it routed again, the spares used, the split registers and the cells whose pins moved.
+.PHONY: metal-pictures
+metal-pictures: $(METAL_RESULTS)/final.gds scripts/metal_picture.py
+	QT_QPA_PLATFORM=offscreen $(PYTHON_KLAYOUT) scripts/metal_picture.py runs/025-eco.png $(METAL_RESULTS)/final.def \
+	    $(METAL_RESULTS)/eco.log $(METAL_RESULTS)/eco_spares.log $(MACRO_LEFS)

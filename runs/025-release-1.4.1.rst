@@ -54,6 +54,14 @@ setup at SS and the hold loop of ``drain_setting[4]`` +56.8 ps at FF. That
 extraction gives more wire capacitance than sign-off's (``tools/README.rst``).
 Sign-off's timing table gives the first path +87.4 ps at SS.
 
+``make metal-pictures`` draws the change from this run's final DEF and logs:
+``runs/025-eco.png`` over the die and ``runs/025-eco-zoom.png`` over its
+window (x 1 to 35 um, y 43 to 74 um), with the routed wires of the 43 nets
+routed again, the 22 spares used, the 6 split registers and the 16 other
+cells whose pins moved.
+
+.. image:: 025-eco-zoom.png
+
 Sign-off of 1.4.1
 -----------------
 

@@ -135,6 +135,7 @@ checks pass.
 | `make signoff` | every layout to GDS; the full sign-off run on 1.0 beside 1.1, then 1.4 beside 1.4.1, both with `--release`; the checksums of the 1.0 to 1.3 DEFs (1.2 and 1.3 are rebuilt and compared, not signed off again); the views of 1.0, 1.1, 1.4 and 1.4.1; and our own checks on those four |
 | `make views`, `make views-eco`, `make views-recovery`, `make views-grade`, `make views-base`, `make views-metal` | hand-off views of 1.0, 1.1, 1.2, 1.3, 1.4 or 1.4.1 in `build/views*/`, each with the interface specification of its release, the SPEF that sign-off extracted from the same final layout (a sign-off run is started if there is none), their checks and the model comparison; `make views-base-compare` and `views-metal-compare` compare the pins with 1.3 |
 | `make grade-path-classes` | failing setup ends of `clk` at 1000 ps by path class, on the final layouts of 1.2 and 1.3 and the placement of 1.3 (a report) |
+| `make metal-pictures` | `runs/025-eco.png` and `runs/025-eco-zoom.png`: the wires routed again, the spares used and the cells whose pins moved in the change of 1.4.1 |
 | `make base-pictures` | `runs/023-placed.png` (cells, macros, clock tree and spare islands of 1.4) and `doc/layout.png` at half its scale |
 | `make grade-pictures` | `runs/020-routed.png` and `runs/020-placed.png` (cells, macros and clock tree) |
 | `make exceptions` | endpoints under each timing exception, by mode |
