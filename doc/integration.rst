@@ -505,8 +505,10 @@ Nothing changed at the pins: the same 746 pins and 1,430 arcs, and the SS
 model gives ``clk`` a minimum period of 978.8 ps (1.3: 979.4 ps; 023). Each
 group's largest table entry moved by less than 30 ps against 1.3, except
 the setup of ``scan_en`` against ``clk``, which fell by 116.7 ps at SS
-(538.7 to 422.0 ps), and the clock to output of ``cpl_valid`` and
-``port_block``, which rose by 19 to 25 ps late and early at SS
+(538.7 to 422.0 ps), and the hold of ``st*_rel_valid``, which fell by
+31.2 ps (214.9 to 183.7 ps; found on the views of run 025). The clock to
+output of ``cpl_valid`` and ``port_block`` rose by 16 to 25 ps late and
+early at SS
 (``compare_views.py build/views_grade/dpc_SS.lib build/views_base/dpc_SS.lib``).
 The spare flops sit on the scan chains, so ``scan_out[0]`` comes from a
 spare flop in the shift mode's hold report; that is expected.
@@ -566,6 +568,7 @@ Nothing changed at the pins: the same 746 pins and 1,430 arcs, no table
 entry of the SS model moved by more than 0.5 ps against 1.4, and the SS
 model gives ``clk`` a minimum period of 978.8 ps, as 1.4 (025;
 ``compare_views.py build/views_base/dpc_SS.lib build/views_metal/dpc_SS.lib``).
-The views of 1.3 were not built in that run, so the comparison of 1.4.1
-with 1.3 (``make views-metal-compare``) was not run; 1.4 against 1.3 is
-given above.
+``make views-metal-compare``, run in the work tree after run 025 with a
+new sign-off run of 1.3 for its parasitics (SIGNOFF PASS, 30 checks),
+gives against 1.3 the changes that 1.4 gives above, to within 0.5 ps, and
+a minimum period of 978.8 ps against 979.4 ps.

@@ -110,3 +110,10 @@ values below 32 act as 32; the model comparison passed. Against 1.4
 build/views_metal/dpc_SS.lib``, run on this run's views) the same 746 pins
 and 1,430 arcs stand, no entry moved by more than 0.5 ps, and the minimum
 period of ``clk`` is 978.8 ps, as in 1.4.
+
+After run 025, ``make views-metal-compare`` in the work tree on the same
+build folder ran a new sign-off of 1.3 for its parasitics (SIGNOFF PASS,
+30 checks, the lock check included) and compared the SS model of 1.4.1
+with those of 1.3 and 1.4: against 1.3 it gives the changes that 1.4 gives,
+to within 0.5 ps, and showed that the hold of ``st*_rel_valid`` fell by
+31.2 ps from 1.3 to 1.4, which ``doc/integration.rst`` had left out.
