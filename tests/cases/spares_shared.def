@@ -1,3 +1,4 @@
+# Hand-written bad input for make metal-map-selftest (not generated): placements of the netlist tests/cases/spares_shared.v.
 VERSION 5.8 ;
 DESIGN dpc ;
 UNITS DISTANCE MICRONS 1000 ;

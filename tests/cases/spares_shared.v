@@ -1,3 +1,4 @@
+// Hand-written bad input for make metal-map-selftest (not generated): NAND gate _001_ feeds the drain timer and, through _002_, the port po.
 module dpc (clk, x, po);
   input clk;
   input x;
