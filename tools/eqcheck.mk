@@ -231,3 +231,28 @@ equivalence-metal:
 	$(call eq_run,$(METAL_EQ_WORK)/layout)
 	@test "$$(cat $(METAL_EQ_WORK)/rtl/status)" = 0 && test "$$(cat $(METAL_EQ_WORK)/layout/status)" = 0
 	@echo "equivalence proved: patched RTL of 1.4.1 = its synthesized netlist = final netlist of 1.4.1"
+
+# RELEASE 2.0
+
+# The RTL of 2.0 against its synthesis, and that netlist against the placed or final netlist of 2.0 without its
+# free spares, as for 1.4.
+DPC64_EQ_WORK = $(or $(realpath $(DPC64_RESULTS)),$(error $(DPC64_RESULTS) does not exist))/eqcheck
+.PHONY: equivalence-dpc64 equivalence-dpc64-placed
+
+define dpc64_equivalence
+	rm -rf $(DPC64_EQ_WORK)/$(1) && mkdir -p $(DPC64_EQ_WORK)/$(1)
+	$(call eq_rtl_job,$(DPC64_EQ_WORK)/$(1)/rtl,$(DPC64_NETLIST),$(shell python3 scripts/eco_design.py --files $(DPC64_SOURCE)/design.json),$(dir $(DPC64_NETLIST)))
+	$(call eq_run,$(DPC64_EQ_WORK)/$(1)/rtl)
+	python3 scripts/drop_spares.py $(2) $(DPC64_EQ_WORK)/$(1)/no_spares.v
+	$(call eq_layout_job,$(DPC64_EQ_WORK)/$(1)/layout,$(DPC64_NETLIST),$(DPC64_EQ_WORK)/$(1)/no_spares.v)
+	$(call eq_run,$(DPC64_EQ_WORK)/$(1)/layout)
+	@test "$$(cat $(DPC64_EQ_WORK)/$(1)/rtl/status)" = 0 && test "$$(cat $(DPC64_EQ_WORK)/$(1)/layout/status)" = 0
+	@echo "equivalence proved: $(3)"
+endef
+
+# Their layouts are prerequisites in dpc64/dpc64.mk.
+equivalence-dpc64-placed:
+	$(call dpc64_equivalence,placed,$(DPC64_RESULTS)/6_spares.v,RTL of 2.0 = its synthesized netlist = placed netlist of 2.0)
+
+equivalence-dpc64:
+	$(call dpc64_equivalence,final,$(DPC64_RESULTS)/final.v,RTL of 2.0 = its synthesized netlist = final netlist of 2.0)
