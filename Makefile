@@ -161,6 +161,10 @@ include grade.mk
 include base.mk
 include metal.mk
 
+# RELEASE 2.0
+
+include dpc64/dpc64.mk
+
 # HAND-OFF VIEWS
 
 # The views are made from the final layout of VIEW_RESULTS, release 1.0 unless the ECO names its own.

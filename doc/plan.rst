@@ -1060,3 +1060,191 @@ of islands 14 and 19, and the other 1,807 spare cells stay free. Island
 cell within 16.0 um of an island, since its reach counts islands, not
 free gates. Run 024 in the work tree wrote the record that run 025
 matched.
+
+Release 2.0: 64 entries per destination (block ``dpc64``)
+---------------------------------------------------------
+
+Releases 1.0 to 1.4.1 run at 40 entries per destination, the setting
+nearest the first size plan. Release 2.0 is a derivative with the planned
+outstanding capacity of 64 entries, for the same 1.0 GHz switch: a block of
+its own, ``dpc64``, on a larger outline. Its RTL is that of 1.4.1 (the
+frozen RTL with ``eco/trigger.patch``, ``eco/purge_gate.patch`` and
+``eco/drain_floor.patch``) with ``ENTRIES_PER_DEST`` = 64, set by
+``dpc64/entries64.patch``, which also gives the copy of the interface
+specification that the views of 2.0 carry a table of every width and value
+that follows the entry count. No port, register field or reset value
+changes. ``make dpc64-source`` writes the patched copy to
+``build/dpc64/src``, and the 1.x sources stay as they are. The bench is the
+locked bench with ``eco/drain_floor_bench.patch`` and
+``dpc64/bench.patch``, which only adds tests. The layout runs the stages of
+1.4, spares included, in ``build/dpc64_layout`` (``dpc64/dpc64.mk``), with
+a floorplan, pin and grid script of its own. Sign-off reads
+``signoff/dpc64.toml``.
+
+The figures below come from run 026, a synthesis at 1,000 ps and a
+placement trial through global routing on this floorplan.
+
+Outline
+~~~~~~~
+
+Synthesis of the RTL of 2.0 gives 81,223 cells (11,769 registers) and
+13,917.6 um² with the twelve macros, against 68,551 cells and 12,428.4 um²
+for 1.3. At 52% starting utilization that is a core of 26,764.6 um². As a
+3:2 rectangle with its long edges west and east, the width is taken down to
+a step of 0.432 um and the height up to a step of 2.16 um, as for 1.x:
+
+=========================== ====================== ======================
+figure                      1.x (40 entries)       2.0 (64 entries)
+=========================== ====================== ======================
+synthesized area, macros in 12,428.4 um²           13,917.6 um²
+core                        126.144 x 190.080 um   133.488 x 200.880 um
+die, with the 2.16 um ring  130.464 x 194.400 um   137.808 x 205.200 um
+die area                    25,362 um²             28,278 um² (goal 29,300)
+starting utilization        51.8%                  51.9%
+=========================== ====================== ======================
+
+``flow/dpc64_floorplan.tcl`` holds these values and, as in 1.x, stops when
+a netlist fills more than 56% of the core (the layout database counts
+52.2%, since the setup stage adds the port buffers). ``make
+dpc64-check-outline`` checks the die against this derivation.
+
+Floorplan
+~~~~~~~~~
+
+The floorplan follows the data flow as in 1.x, on the larger core:
+
+* Station k owns the k-th quarter of the core from the north edge
+  (50.22 um each) with its links on the west edge of that band, station 0
+  at the north end, in the crossbar's port order.
+* ``port_contain`` and ``port_block`` are on the north edge, port 0 at the
+  west end; ``clk``, ``rst_n`` and ``cpl_*`` on the east edge; the ring
+  and the scan ports on the south edge, scan chain k under the k-th
+  seventh of the core.
+* The logs of stations 0 and 2 stand in the western column (x = 26.784 um
+  in the core), those of 1 and 3 in the eastern one (x = 50.112 um), each
+  centred on its band or flush with the core edge where the gap would fall
+  under 14 um.
+* The banks stand in two columns east of the logs at x = 73.44 um, in
+  abutted pairs (0 on 2, 4 on 6, 1 on 3, 5 on 7), the even column R0 with
+  its pins facing west and the odd one MY with its pins facing east. The
+  two pairs leave 66.5 um, split into gaps of 22.2 um to the core edges and
+  between the pairs.
+
+The pin placer alone put the completion descriptors and the scan controls
+in another order than 1.x. ``flow/dpc64_pins.tcl`` therefore takes every
+signal pin of the floorplan of 1.0, which 1.1 to 1.4.1 keep, scales its
+place along its edge to the new outline and puts it back on its M4 or M5
+track. ``scripts/check_pins.py`` compares the edges and the order along
+each edge (``make dpc64-check-pins``, against the final layout of 1.4.1,
+and ``make dpc64-check-pins-placed`` in CI against the floorplan of 1.0).
+
+Power grid
+~~~~~~~~~~
+
+``flow/dpc64_pdn.tcl`` is the grid of 1.x on the new outline. The dense
+bands keep their length and move with the middle of the die (M4 and M6,
+5.376 um north) and with the bank column (M7, 1.728 um east), on the same
+track phase. The sparse bands take the extra height and width: M4 gets 9
+pairs at 5.76 um on each side (8 before), M6 8 pairs at 6.4 um on each side
+(7 before), and M7 5 pairs at 7.04 um east of the banks (4 before). The
+share of tracks falls on every strap layer (``make dpc64-check-straps``):
+
+======= ====== ======
+layer   1.x    2.0
+======= ====== ======
+M3      10.4%  10.4%
+M4      29.6%  29.0%
+M6      29.7%  29.5%
+M7      29.9%  29.3%
+======= ====== ======
+
+The supply pins are the strap ends on the edges, 150 for each rail, and the
+sign-off IR run is fed there (``signoff/dpc64_common.toml``, from ``make
+dpc64-power-sources``). The die is 5.6% wider and taller and draws more
+current, so the drop will rise from the 2.1% of 1.4; the limit is 3%.
+
+Clock
+~~~~~
+
+The tree is that of 1.2 to 1.4: a trunk from the clock pin at mid-height
+on the east edge to an H-tree and its taps, both on M6 and M7 between the
+straps with double spacing, and the leaves below. On the placed trial the
+tree has 11,806 sinks with an insertion of 271.9 to 308.6 ps and 30.4 ps of
+skew at SS (``make dpc64-check-clock-placed``), against the limits of
+350 ps and 80 ps.
+
+Paths that the entry count deepens
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The free-list search works on 64-bit bitmaps, the UR engine's walker
+scans 64 candidates, each pair counter has one more bit, and the
+containment fold reads wider counters. ``make dpc64-deep-paths`` reads the
+worst setup slack at SS into each group on the placed databases with wires
+estimated from placement (mode func, before the tree):
+
+=============== ================ ================ ===============================================
+group           40 entries (1.3) 64 entries (2.0) worst end at 64 entries
+=============== ================ ================ ===============================================
+free lists      +61.3 ps         +15.2 ps         ``g_dest[6].u_freelist.next_entry[0]``
+UR engine       +77.4 ps         +75.6 ps         ``u_ur.candidate_ok``
+pair counters   +70.9 ps         +29.2 ps         ``u_counters.g_source[6].g_dest[15].count[5]``
+containment     +68.2 ps         +102.0 ps        ``u_contain.grew``
+=============== ================ ================ ===============================================
+
+The prepared free entry (``next_entry``) is the path that the entry count
+costs most, 46 ps, and the pair counters lose 42 ps. Both keep positive
+slack at placement, and the flow's repair after the tree and at global
+route left +35.3 ps at SS on the whole design in the trial, against +7.1 ps
+for 1.4 at the same stage. No RTL change is planned for timing.
+
+Spares
+~~~~~~
+
+``flow/spares.tcl`` places islands of the mix of 1.4 (29 gates and 2 flops,
+with 4 ties) at the same reach. On the placed trial that gives 66 islands
+(2,046 spare cells and 264 ties), every standard cell within 16.2 um of an
+island (limit 20 um), two islands within 31.0 um and six within 47.9 um.
+The final stage keeps 10 ps of setup slack at sign-off for metal-only
+changes and recovers power only beyond 25 ps, as 1.4 does.
+
+Size and power
+~~~~~~~~~~~~~~
+
+The placed trial has 91,767 standard cells after the tree and about
+12,340 um² of cells after global routing. From the tree to the final
+layout 1.4 added 1,329 cells and gave back about 70 um², so 2.0 should
+end near 93,100 cells and 12,300 um². For power, the twelve macros draw
+16 mW by the specification's figures, and the rest of 1.4's 71.61 mW scales
+at most with the register count (11,769 against 10,342), which gives at
+most 79.3 mW; most of the new registers are free-list bitmap bits behind
+the free lists' clock gates, so the figure should come out lower.
+
+Targets
+~~~~~~~
+
+=================================== ================= ===========================
+figure                              1.4 (run 023)     target for 2.0
+=================================== ================= ===========================
+``period_ns`` of ``clk``, mode func 1.000             at most 1.000
+setup slack at SS                   +11.7 ps          at least +10 ps (margin)
+hold slack, every corner and mode   +7.1 ps at FF     at least 0
+``die_area_um2``                    25,362            28,278 (goal at most 29,300)
+placed standard cells, spares in    78,467            at most 94,500
+``cell_area_um2``, spares in        10,389.5          at most 12,400
+``power_mw``, workload at 1.0 GHz   71.61             at most 80.0
+SLVT share of cells                 2.9%              at most 32%
+clock insertion and skew, ``clk``   241.5-287.5 ps,   at most 350 ps and 80 ps
+                                    46.0 ps
+static IR drop, each rail           2.10%, 2.12%      at most 3%
+``minimum_period`` of the SS model  978.8 ps          at most 1,000 ps
+distance of a cell to an island     16.0 um           at most 20 um
+request and release rate            100%              100%
+outstanding entries per destination 40                64, the 65th refused (bench)
+=================================== ================= ===========================
+
+Every other limit of ``signoff/dpc64.limits.toml`` holds as for 1.x: the
+port budgets in absolute time, the ring clock and scan shift at 100 MHz,
+M7 as the top layer, DRC and LVS. The bench of 2.0 must reach the coverage
+and mutant bars, and the equivalence chain (RTL of 2.0 = its synthesis =
+final netlist without its free spares), the reset check and the scan flush
+must pass on the final netlist.
