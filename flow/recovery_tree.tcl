@@ -253,7 +253,13 @@ for {set round 0} {$round < 16} {incr round} {
     set delayed_time [expr {$earliest_time + $step}]
     set spread [expr {$latest_time - $earliest_time}]
     set delayed_spread [expr {max($latest_time, $delayed_time) - min($next_time, $delayed_time)}]
-    if {$delayed_spread > $spread - 2.0} {
+    if {[info exists ::env(TREE_BALANCE)] && $::env(TREE_BALANCE) eq "latest"} {
+        # With two quadrants early together, one delay leaves the spread as it is: each round moves the earliest
+        # toward the latest instead, while that brings it closer.
+        if {abs($latest_time - $delayed_time) > $spread - 2.0} {
+            break
+        }
+    } elseif {$delayed_spread > $spread - 2.0} {
         break
     }
     set last_quadrant $earliest
