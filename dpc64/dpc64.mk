@@ -11,7 +11,7 @@ DPC64_RESULTS := $(BUILD)/dpc64_layout
 DPC64_STAMPS := $(DPC64_RESULTS)/stamps
 DPC64_NETLIST := $(DPC64_RESULTS)/synth/dpc.v
 DPC64_CONFIG := signoff/dpc64.toml
-DPC64_ENV := $(GRADE_ENV)
+DPC64_ENV := $(GRADE_ENV) TREE_BALANCE=latest
 
 define dpc64_stamp
 @mkdir -p $(DPC64_STAMPS)
@@ -150,7 +150,7 @@ dpc64-check-place: $(DPC64_RESULTS)/6_spares.odb
 	done
 
 dpc64-check-floorplan: $(DPC64_RESULTS)/6_spares.odb
-	$(PYTHON_ODB) scripts/check_floorplan.py $(DPC64_RESULTS)/3_pdn.def $(DPC64_RESULTS)/6_spares.def $(CHECK_LEFS)
+	FLOORPLAN_CONFIG=$(DPC64_CONFIG) $(PYTHON_ODB) scripts/check_floorplan.py $(DPC64_RESULTS)/3_pdn.def $(DPC64_RESULTS)/6_spares.def $(CHECK_LEFS)
 
 dpc64-check-vt-placed: $(DPC64_RESULTS)/6_spares.odb
 	python3 scripts/check_vt.py $(DPC64_RESULTS)/6_spares.def
@@ -168,6 +168,33 @@ dpc64-check-spares-placed: $(DPC64_RESULTS)/6_spares.odb
 dpc64-early: $(DPC64_RESULTS)/6_spares.odb $(DPC64_DESIGN)
 	signoff run $(DPC64_CONFIG) --early $(DPC64_RESULTS)/6_spares.def --out $(BUILD)/signoff/dpc64.early
 
+# Every timing exception of the constraints, in both modes, on the placed database of 2.0
+DPC64_EXCEPTIONS := $(BUILD)/exceptions_dpc64
+
+.PHONY: dpc64-exceptions dpc64-check-spares-selftest
+dpc64-exceptions: $(DPC64_RESULTS)/6_spares.odb
+	@for mode in func shift; do \
+	    $(DPC64_ENV) RESULTS=$(DPC64_RESULTS) SDC=$(DPC64_SDC) DONT_USE="$$REC_DONT_USE" STAGE_INPUT=6_spares.odb DPC_MODE=$$mode \
+	        EXCEPTION_DIR=$(DPC64_EXCEPTIONS) $(LAYOUT) scripts/exception_endpoints.tcl \
+	        > $(DPC64_EXCEPTIONS).$$mode.log 2>&1 || { tail -20 $(DPC64_EXCEPTIONS).$$mode.log; exit 1; }; \
+	    grep -E '^(EXCEPTION|FAIL)' $(DPC64_EXCEPTIONS)/$$mode.rpt; \
+	done
+
+# The spare check must refuse the placed database of 2.0 with every other island taken out, with an island short
+# of a cell, and with a spare gate wired into the logic.
+dpc64-check-spares-selftest: $(DPC64_RESULTS)/6_spares.odb scripts/check_spares.py
+	@mkdir -p $(PIN_TEST)
+	grep -v -E -- '^ *- spare_[0-9]*[13579]_' $(DPC64_RESULTS)/6_spares.def > $(PIN_TEST)/half_islands.def
+	grep -v -E -- '^ *- spare_00_nand_0 ' $(DPC64_RESULTS)/6_spares.def > $(PIN_TEST)/short_island.def
+	sed -E '0,/\( spare_00_nand_0 A \)/s//( spare_00_nand_0 Y )/' $(DPC64_RESULTS)/6_spares.def > $(PIN_TEST)/used_spare.def
+	@test $$(diff $(DPC64_RESULTS)/6_spares.def $(PIN_TEST)/used_spare.def | grep -c '^>') = 1 || { echo "spare not wired"; exit 1; }
+	@for bad in half_islands short_island used_spare; do \
+	    if python3 scripts/check_spares.py $(PIN_TEST)/$$bad.def $(CHECK_LEFS) --free > $(PIN_TEST)/$$bad.log 2>&1; then \
+	        echo "spare check passed the bad layout $$bad"; exit 1; fi; \
+	    grep '^FAIL' $(PIN_TEST)/$$bad.log; \
+	done
+	@echo "spare check self-test passed: three bad layouts were refused"
+
 # OWN CHECKS ON THE LAYOUT OF RELEASE 2.0
 
 DPC64_FULL := $(BUILD)/signoff/dpc64_full
@@ -183,7 +210,7 @@ dpc64-check-clock: $(DPC64_RESULTS)/final.odb
 	    $(LAYOUT) scripts/clock_tree.tcl 2>&1 | grep -E '^(CLOCK|FAIL|clock tree)'
 
 dpc64-check-floorplan-tree: $(DPC64_RESULTS)/7_cts.odb
-	$(PYTHON_ODB) scripts/check_floorplan.py $(DPC64_RESULTS)/3_pdn.def $(DPC64_RESULTS)/7_cts.def $(CHECK_LEFS)
+	FLOORPLAN_CONFIG=$(DPC64_CONFIG) $(PYTHON_ODB) scripts/check_floorplan.py $(DPC64_RESULTS)/3_pdn.def $(DPC64_RESULTS)/7_cts.def $(CHECK_LEFS)
 
 dpc64-check-vt: $(DPC64_RESULTS)/final.odb
 	python3 scripts/check_vt.py $(DPC64_RESULTS)/final.def
@@ -200,6 +227,20 @@ dpc64-xcheck: $(DPC64_RESULTS)/final.odb
 
 dpc64-check-spares: $(DPC64_RESULTS)/final.odb
 	python3 scripts/check_spares.py $(DPC64_RESULTS)/final.def $(CHECK_LEFS) --free
+
+# HAND-OFF VIEWS OF RELEASE 2.0
+
+# The views of 2.0 carry its own copy of the interface specification, with the values that follow the entry count.
+DPC64_VIEWS := $(BUILD)/views_dpc64
+
+.PHONY: views-dpc64 views-dpc64-compare
+views-dpc64: $(DPC64_RESULTS)/final.gds $(DPC64_DESIGN)
+	$(DPC64_ENV) $(MAKE) --no-print-directory views VIEW_RESULTS=$(DPC64_RESULTS) VIEWS=$(DPC64_VIEWS) \
+	    VIEW_SIGNOFF=$(DPC64_FULL) VIEW_CONFIG=$(DPC64_CONFIG) VIEW_INTERFACE=$(DPC64_SOURCE)/doc/interface.rst
+
+# Port timing of the SS model of 2.0 against that of 1.4.1 (a report for doc/integration.rst)
+views-dpc64-compare: views-dpc64 views-metal
+	python3 scripts/compare_views.py $(METAL_VIEWS)/dpc_SS.lib $(DPC64_VIEWS)/dpc_SS.lib --corner SS
 
 # GRID
 
@@ -267,7 +308,8 @@ dpc64-check-pins-placed: $(DPC64_RESULTS)/6_spares.odb $(RESULTS)/2_floorplan.od
 dpc64-check-pins: $(DPC64_RESULTS)/final.odb $(METAL_RESULTS)/final.odb
 	python3 scripts/check_pins.py $(METAL_RESULTS)/final.def $(DPC64_RESULTS)/final.def
 
-# The check must refuse a layout with two neighbouring pins of the west edge swapped and one with a pin left out.
+# The check must refuse a layout with two neighbouring pins of the west edge swapped, one with a pin left out and
+# one with a pin half a track off its track.
 dpc64-check-pins-selftest: $(DPC64_RESULTS)/6_spares.odb $(RESULTS)/2_floorplan.odb
 	@mkdir -p $(PIN_TEST)
 	sed -e 's/^    - st0_req_valid + NET st0_req_valid /    - PIN_SWAP + NET st0_req_valid /' \
@@ -279,10 +321,15 @@ dpc64-check-pins-selftest: $(DPC64_RESULTS)/6_spares.odb $(RESULTS)/2_floorplan.
 	    text, count = re.subn(r"\n    - cpl_ready \+ NET cpl_ready .*?;\n", "\n", text, count=1, flags=re.S); \
 	    text = re.sub(r"^PINS (\d+) ;", lambda m: f"PINS {int(m.group(1)) - count} ;", text, flags=re.M); \
 	    open(sys.argv[2], "w").write(text); sys.exit(0 if count == 1 else 1)' $(DPC64_RESULTS)/6_spares.def $(PIN_TEST)/missing.def
-	@for bad in swapped missing; do \
+	python3 -c 'import re, sys; text = open(sys.argv[1]).read(); \
+	    text, count = re.subn(r"(\n    - st0_req_valid \+ NET st0_req_valid .*?\+ (?:FIXED|PLACED) \( -?\d+ )(-?\d+)", \
+	        lambda m: m.group(1) + str(int(m.group(2)) + 24), text, count=1, flags=re.S); \
+	    open(sys.argv[2], "w").write(text); sys.exit(0 if count == 1 else 1)' $(DPC64_RESULTS)/6_spares.def $(PIN_TEST)/off_track.def
+	@for bad in swapped missing off_track; do \
 	    if python3 scripts/check_pins.py $(RESULTS)/2_floorplan.def $(PIN_TEST)/$$bad.def > $(PIN_TEST)/$$bad.log 2>&1; then \
 	        echo "pin check passed the bad layout $$bad"; exit 1; fi; \
 	    grep -m 2 '^FAIL' $(PIN_TEST)/$$bad.log; \
 	done
-	@echo "pin check self-test passed: both bad layouts were refused"
+	@echo "pin check self-test passed: the three bad layouts were refused"
 include dpc64/top.mk
+include dpc64/bench.mk

@@ -3,7 +3,7 @@ source flow/open.tcl
 # PINS OF RELEASE 2.0
 
 # Every signal pin keeps the layer, shape, edge and order that it has in the floorplan of release 1.0, whose pins
-# releases 1.1 to 1.4.1 keep. Its place along the edge is scaled to the outline of 2.0 and put back on its track,
+# releases 1.1 to 1.4.1 keep. Its place along the edge is scaled to the core of 2.0 and put back on its track,
 # so that the station bands, the scan chains and the clock stay where the floorplan wants them. The pin placer alone
 # gave another order to the completion and scan ports.
 set block [ord::get_db_block]
@@ -22,10 +22,25 @@ set height [$die yMax]
 set pitch 48
 set offset 12
 
-# Scaled along the edge, then snapped to the M4 or M5 track grid
+# Scaled about the core along the edge, since the station bands and the scan sevenths divide the core, then
+# snapped to the M4 or M5 track grid
+set margin 2160
+
 proc along {value source_size size} {
-    global pitch offset
-    expr {$offset + $pitch * round(($value * double($size) / $source_size - $offset) / $pitch)}
+    global pitch offset margin
+    set scaled [expr {$margin + ($value - $margin) * double($size - 2 * $margin) / ($source_size - 2 * $margin)}]
+    expr {$offset + $pitch * round(($scaled - $offset) / $pitch)}
+}
+
+# Scan chain k starts and ends under the k-th seventh of the core, within 3 um of its centre: such a pin keeps its
+# distance from the centre, which scaling would stretch past the 3 um.
+proc seventh {value chain source_size size} {
+    global pitch offset margin
+    set source_centre [expr {$margin + ($chain + 0.5) * ($source_size - 2 * $margin) / 7.0}]
+    set centre [expr {$margin + ($chain + 0.5) * ($size - 2 * $margin) / 7.0}]
+    set moved [expr {$centre + $value - $source_centre}]
+    set track [expr {($moved - $offset) / double($pitch)}]
+    expr {$offset + $pitch * int($moved > $centre ? floor($track) : ceil($track))}
 }
 
 set start [string first "\nPINS " $text]
@@ -61,7 +76,11 @@ foreach {all name layer_name x1 y1 x2 y2 status x y} [regexp -all -inline -- $pa
             set y [along $y $source_height $height]
         }
         south {
-            set x [along $x $source_width $width]
+            if {[regexp {^scan_(in|out)\[([0-6])\]$} $name -> direction chain]} {
+                set x [seventh $x $chain $source_width $width]
+            } else {
+                set x [along $x $source_width $width]
+            }
         }
         north {
             set y [expr {$height - ($source_height - $y)}]

@@ -2,6 +2,7 @@
 
 Run under openroad -python: check_floorplan.py FLOORPLAN.def PLACED.def LEF..
 """
+import os
 import re
 import sys
 import tomllib
@@ -20,7 +21,8 @@ ORIENTATIONS = {"R0", "MY"}
 TOP_LAYER = "M7"
 CHAINS = {index: "clk" for index in range(7)} | {7: "ring_clk"}
 CHAIN_SPREAD = 2
-CONFIG = "signoff/dpc.toml"
+# The configuration whose feed points must sit on the supply pins, dpc.toml unless the caller names another
+CONFIG = os.environ.get("FLOORPLAN_CONFIG", "signoff/dpc.toml")
 EDGES = [
     (re.compile(r"^st\d_"), "west"),
     (re.compile(r"^port_(contain|block)\["), "north"),
