@@ -1070,9 +1070,9 @@ outstanding capacity of 64 entries, for the same 1.0 GHz switch: a block of
 its own, ``dpc64``, on a larger outline. Its RTL is that of 1.4.1 (the
 frozen RTL with ``eco/trigger.patch``, ``eco/purge_gate.patch`` and
 ``eco/drain_floor.patch``) with ``ENTRIES_PER_DEST`` = 64, set by
-``dpc64/entries64.patch``, which also gives the copy of the interface
-specification that the views of 2.0 carry a table of every width and value
-that follows the entry count. No port, register field or reset value
+``dpc64/entries64.patch``. The same patch gives the copy of the interface
+specification that the views of 2.0 carry, with a table of every width and
+value that follows the entry count. No port, register field or reset value
 changes. ``make dpc64-source`` writes the patched copy to
 ``build/dpc64/src``, and the 1.x sources stay as they are. The bench is the
 locked bench with ``eco/drain_floor_bench.patch`` and
@@ -1081,8 +1081,8 @@ locked bench with ``eco/drain_floor_bench.patch`` and
 a floorplan, pin and grid script of its own. Sign-off reads
 ``signoff/dpc64.toml``.
 
-The figures below come from run 026, a synthesis at 1,000 ps and a
-placement trial through global routing on this floorplan.
+The figures below come from run 026, a synthesis at 1,000 ps and placement
+trials through global routing on this floorplan.
 
 Outline
 ~~~~~~~
@@ -1106,7 +1106,8 @@ starting utilization        51.8%                  51.9%
 ``flow/dpc64_floorplan.tcl`` holds these values and, as in 1.x, stops when
 a netlist fills more than 56% of the core (the layout database counts
 52.2%, since the setup stage adds the port buffers). ``make
-dpc64-check-outline`` checks the die against this derivation.
+dpc64-check-outline`` derives the outline again from the synthesis report
+and compares it with the floorplan and the goal.
 
 Floorplan
 ~~~~~~~~~
@@ -1118,8 +1119,8 @@ The floorplan follows the data flow as in 1.x, on the larger core:
   at the north end, in the crossbar's port order.
 * ``port_contain`` and ``port_block`` are on the north edge, port 0 at the
   west end; ``clk``, ``rst_n`` and ``cpl_*`` on the east edge; the ring
-  and the scan ports on the south edge, scan chain k under the k-th
-  seventh of the core.
+  and the scan ports on the south edge, scan chain k within 3 um of the
+  middle of the k-th seventh of the core.
 * The logs of stations 0 and 2 stand in the western column (x = 26.784 um
   in the core), those of 1 and 3 in the eastern one (x = 50.112 um), each
   centred on its band or flush with the core edge where the gap would fall
@@ -1128,15 +1129,21 @@ The floorplan follows the data flow as in 1.x, on the larger core:
   abutted pairs (0 on 2, 4 on 6, 1 on 3, 5 on 7), the even column R0 with
   its pins facing west and the odd one MY with its pins facing east. The
   two pairs leave 66.5 um, split into gaps of 22.2 um to the core edges and
-  between the pairs.
+  between the pairs. The channel between the eastern logs and the banks is
+  14.4 um, and 43 um of core lie east of the banks.
 
 The pin placer alone put the completion descriptors and the scan controls
 in another order than 1.x. ``flow/dpc64_pins.tcl`` therefore takes every
 signal pin of the floorplan of 1.0, which 1.1 to 1.4.1 keep, scales its
-place along its edge to the new outline and puts it back on its M4 or M5
-track. ``scripts/check_pins.py`` compares the edges and the order along
-each edge (``make dpc64-check-pins``, against the final layout of 1.4.1,
-and ``make dpc64-check-pins-placed`` in CI against the floorplan of 1.0).
+place along its edge about the core and puts it back on its M4 or M5
+track. Scaled about the die, the last pin of station 0 fell 24 nm out of
+its band; scaled at all, four scan pins left their 3 um window, so those
+keep their distance from the middle of their seventh instead.
+``scripts/check_pins.py`` compares the edge, order, layer and shape of
+every pin with the reference, and checks that each lies on its track, at
+least two tracks from its neighbours, and in its station band or scan
+window (``make dpc64-check-pins`` against the final layout of 1.4.1, and
+``make dpc64-check-pins-placed`` in CI against the floorplan of 1.0).
 
 Power grid
 ~~~~~~~~~~
@@ -1160,64 +1167,91 @@ M7      29.9%  29.3%
 
 The supply pins are the strap ends on the edges, 150 for each rail, and the
 sign-off IR run is fed there (``signoff/dpc64_common.toml``, from ``make
-dpc64-power-sources``). The die is 5.6% wider and taller and draws more
-current, so the drop will rise from the 2.1% of 1.4; the limit is 3%.
+dpc64-power-sources``). Against 1.4, the current per unit area is about 5%
+lower and the distance from the edges 5.6% longer, so the drop, which
+grows with the square of the distance, should rise from 2.1% to about
+2.3 to 2.4%, against the limit of 3%.
 
 Clock
 ~~~~~
 
 The tree is that of 1.2 to 1.4: a trunk from the clock pin at mid-height
-on the east edge to an H-tree and its taps, both on M6 and M7 between the
-straps with double spacing, and the leaves below. On the placed trial the
-tree has 11,806 sinks with an insertion of 271.9 to 308.6 ps and 30.4 ps of
-skew at SS (``make dpc64-check-clock-placed``), against the limits of
-350 ps and 80 ps.
+on the east edge to an H-tree and four quadrant taps, both on M6 and M7
+between the straps with double spacing, and the leaves below. The tree
+stage delays the earliest tap with buffers until the four taps' middle
+latencies meet. On the placed trial two taps ended early together
+(214.5 and 215.5 ps against 233.6 and 286.3 ps); one delay then leaves
+the spread as it is, so the rule of 1.4 stopped at once, and the tree had
+99.6 ps of skew at SS. For 2.0 the stage moves the earliest tap toward the
+latest as long as that brings it closer (``TREE_BALANCE=latest``; 1.2 to
+1.4 keep their rule, and their layouts their checksums). With 8 delay
+buffers the taps end between 275.4 and 284.0 ps, and the tree has 11,810
+sinks with an insertion of 266.2 to 301.0 ps and 34.8 ps of skew at SS
+(``make dpc64-check-clock-placed``), against the limits of 350 and 80 ps.
 
 Paths that the entry count deepens
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The free-list search works on 64-bit bitmaps, the UR engine's walker
-scans 64 candidates, each pair counter has one more bit, and the
-containment fold reads wider counters. ``make dpc64-deep-paths`` reads the
-worst setup slack at SS into each group on the placed databases with wires
-estimated from placement (mode func, before the tree):
+scans 64 candidates, each pair counter has one more bit, and each source's
+outstanding non-posted count in ``u_contain`` has one more bit (the
+containment fold itself reads the registered 1-bit nonzero matrix). ``make
+dpc64-deep-paths`` reads the worst setup slack at SS into each group on the
+placed databases with wires estimated from placement (mode func, before
+the tree). The worst ends differ between the two counts, so a difference
+is a bound on what the entry count costs, not a measure of one path:
 
-=============== ================ ================ ===============================================
-group           40 entries (1.3) 64 entries (2.0) worst end at 64 entries
-=============== ================ ================ ===============================================
-free lists      +61.3 ps         +15.2 ps         ``g_dest[6].u_freelist.next_entry[0]``
-UR engine       +77.4 ps         +75.6 ps         ``u_ur.candidate_ok``
-pair counters   +70.9 ps         +29.2 ps         ``u_counters.g_source[6].g_dest[15].count[5]``
-containment     +68.2 ps         +102.0 ps        ``u_contain.grew``
-=============== ================ ================ ===============================================
+=============== ================================ ================================
+group           40 entries (1.3), worst end      64 entries (2.0), worst end
+=============== ================================ ================================
+stations        +57.3 ps, ``req_refuse[0]``      +65.7 ps, ``slot_next[4]``
+free lists      +61.3 ps, ``np_count[6]``        +47.3 ps, ``next_entry[0]``
+UR engine       +77.4 ps, ``candidate_ok``       +84.1 ps, ``candidate_ok``
+pair counters   +70.9 ps, ``count[5]`` (4, 7)    +69.8 ps, ``count[6]`` (5, 15)
+containment     +68.2 ps, ``source_np_any[13]``  +109.0 ps, ``grew``
+=============== ================================ ================================
 
-The prepared free entry (``next_entry``) is the path that the entry count
-costs most, 46 ps, and the pair counters lose 42 ps. Both keep positive
-slack at placement, and the flow's repair after the tree and at global
-route left +35.3 ps at SS on the whole design in the trial, against +7.1 ps
-for 1.4 at the same stage. No RTL change is planned for timing.
+The free lists lose most: the prepared free entry (``next_entry``) now
+searches 64 bits. Every group keeps at least 47 ps at placement. The flow
+repairs the rest: on the trial, setup at SS was +60.6 ps after placement
+and repair, -6.7 ps after the tree and +15.6 ps after its repair, -94.5 ps
+at global routing before repair (1.4: -48.9 ps) and +10.9 ps after it
+(1.4: +7.1 ps). Repair at global routing resized about 2.5 times as many
+cells as in 1.4. No RTL change is planned for timing; sign-off's slack run
+on the routed database decides.
+
+Routing
+~~~~~~~
+
+Global routing ends without overflow, but 12% of the die asks for more than
+detailed routing can fill, up to 146% at (76.4, 71.8) um, on the pin face
+of the southern even bank pair, where the bank pins and the logs' pins
+share the 14.4 um channel (1.4: 8.2%, up to 120%). If detailed routing
+leaves violations there, the bank column moves east into the 43 um beside
+it.
 
 Spares
 ~~~~~~
 
 ``flow/spares.tcl`` places islands of the mix of 1.4 (29 gates and 2 flops,
-with 4 ties) at the same reach. On the placed trial that gives 66 islands
-(2,046 spare cells and 264 ties), every standard cell within 16.2 um of an
-island (limit 20 um), two islands within 31.0 um and six within 47.9 um.
+with 4 ties) at the same reach. On the placed trial that gives 68 islands
+(2,108 spare cells and 272 ties), every standard cell within 16.6 um of an
+island (limit 20 um), two islands within 36.2 um and six within 49.5 um.
 The final stage keeps 10 ps of setup slack at sign-off for metal-only
 changes and recovers power only beyond 25 ps, as 1.4 does.
 
 Size and power
 ~~~~~~~~~~~~~~
 
-The placed trial has 91,767 standard cells after the tree and about
-12,340 um² of cells after global routing. From the tree to the final
+The placed trial has 92,276 standard cells after the tree and about
+12,300 um² of cells after global routing. From the tree to the final
 layout 1.4 added 1,329 cells and gave back about 70 um², so 2.0 should
-end near 93,100 cells and 12,300 um². For power, the twelve macros draw
-16 mW by the specification's figures, and the rest of 1.4's 71.61 mW scales
-at most with the register count (11,769 against 10,342), which gives at
-most 79.3 mW; most of the new registers are free-list bitmap bits behind
-the free lists' clock gates, so the figure should come out lower.
+end near 93,600 cells and 12,230 um², 1.0% and 1.4% under the targets
+below (1.4 kept 3.8% on area). The 71.61 mW of 1.4 are 44.68 mW of macro
+power (the macros' Liberty figures and the 16 mW that the specification
+states) and 26.93 mW of standard cells. The traffic of the workload is the
+same, so the macro power stays; the cells' power rises with their count or
+area (1.14 to 1.19 times), which gives 75.4 to 76.7 mW.
 
 Targets
 ~~~~~~~
@@ -1239,7 +1273,9 @@ static IR drop, each rail           2.10%, 2.12%      at most 3%
 ``minimum_period`` of the SS model  978.8 ps          at most 1,000 ps
 distance of a cell to an island     16.0 um           at most 20 um
 request and release rate            100%              100%
-outstanding entries per destination 40                64, the 65th refused (bench)
+outstanding entries per destination 40                64: a 65th non-posted
+                                                      request gets ``RETRY``,
+                                                      a 65th posted write waits
 =================================== ================= ===========================
 
 Every other limit of ``signoff/dpc64.limits.toml`` holds as for 1.x: the

@@ -45,8 +45,10 @@ estimate_parasitics -placement
 # GROUPS
 
 # Registers by the module that the entry count widens: the free-list search and its bitmaps, the UR engine's scan
-# of the non-posted bitmaps, the pair counters and the containment fold over them.
+# of the non-posted bitmaps, the pair counters, the containment logic with the sources' non-posted counts, and the
+# stations, whose request slots take the prepared entries.
 set groups {
+    stations    {g_station\[*\].u_station*}
     free_lists  {g_dest\[*\].u_freelist*}
     ur_engine   {u_ur*}
     pair_counters {u_counters*}

@@ -24,3 +24,26 @@ layout = "final"
 synth = "build/dpc64_layout/synth/dpc.v"
 def = "build/dpc64_layout/$layout.def"
 gds = "build/dpc64_layout/final.gds"
+
+# TARGETS OF RELEASE 2.0
+# Derived in doc/plan.rst (Release 2.0) from the trial of run 026. Setup keeps 10 ps for later metal-only changes.
+
+[[goal]]
+figure = "period_clk_ns"
+max = 1.000
+
+[[goal]]
+figure = "setup_slack_func_SS_ns"
+min = 0.010
+
+[[goal]]
+figure = "power_mw"
+max = 80.0
+
+[[goal]]
+figure = "placed_cells"
+max = 94500
+
+[[goal]]
+figure = "cell_area_um2"
+max = 12400
