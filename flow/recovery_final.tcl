@@ -58,6 +58,13 @@ if {[worst_slack -max] < 0} {
     repair_timing -setup -repair_tns 100
 }
 
+# Where this timer reads the port budgets from an earlier reference register than sign-off does, a release sets
+# FINAL_SETUP_MARGIN to repair setup up to that margin here.
+if {[info exists ::env(FINAL_SETUP_MARGIN)] && [worst_slack -max] < $::env(FINAL_SETUP_MARGIN)} {
+    repair_timing -setup -setup_margin $::env(FINAL_SETUP_MARGIN) -repair_tns 100
+    report_timing_summary repaired
+}
+
 # Setup slack beyond 35 ps at SS is given back as area and power: cells on paths with room are sized down or
 # swapped to a slower threshold voltage. The 35 ps leave the 20 ps that release 1.2 keeps for later ECOs after the
 # touched nets are routed again. Release 1.3 sets its own margin in RECOVER_SETUP_MARGIN.
