@@ -431,41 +431,39 @@ early: $(RESULTS)/6_repair.odb
 
 # SIGN-OFF, FULL
 
-# From a clean checkout this builds release 1.0 to its GDS, the ECO of release 1.1 on it, the layouts of releases
-# 1.2, 1.3 and 1.4 and the metal-only change of release 1.4.1 on 1.4. It runs sign-off on 1.0, 1.1, 1.4 and 1.4.1,
-# writes the hand-off views of those four from their sign-off parasitics, and runs our own checks on their
-# layouts. Releases 1.2 and 1.3, which 1.4 supersedes, are rebuilt and held to their recorded checksums only
-# (check-frozen-layouts); their sign-off stands on runs 017, 018, 020 and 021, since a third pair of sign-off runs
-# would take the whole run past three hours. A sign-off run takes about 45 minutes at four threads and peaked at
-# 16 GB, so the runs go two side by side: 1.0 with 1.1, then 1.4 with 1.4.1, which ship and run with the release
-# bars (--release). No other large job should run beside them. Our checks run even where sign-off fails, and the
-# target fails if any of them does, unless it is listed by name in signoff/pending, where it counts as open. The
-# checks of the placement of release 1.0 run here, since CI places release 1.4.
+# From a clean checkout this builds every release: 1.0 to its GDS, the ECO of 1.1 on it, the layouts of 1.2, 1.3
+# and 1.4, the metal-only change of 1.4.1 on 1.4, and the layout of 2.0. It signs off 2.0 and 1.4.1, which ship,
+# with the release bars (--release), and 1.0, whose RTL is frozen. Releases 1.1, 1.2, 1.3 and 1.4 are rebuilt and
+# held to their recorded checksums (check-frozen-layouts); their sign-off stands on their recorded runs. A sign-off
+# run of 1.x takes about 45 minutes at four threads and 16 GB, and one of 2.0 more, so 2.0 runs alone and then 1.0
+# beside 1.4.1. No other large job should run beside them. It writes the hand-off views of 1.0, 1.4.1 and 2.0 from
+# their sign-off parasitics and runs our own checks on their layouts; the checks run even where sign-off fails, and
+# the target fails if any of them does, unless it is listed by name in signoff/pending, where it counts as open.
 SIGNOFF_CHECKS := check-clock-routed check-floorplan check-straps check-vt-final tech-check scan-flush-final xcheck-final \
     check-place check-vt exceptions scan-flush equivalence early
-SIGNOFF_ECO_CHECKS := eco-check-clock eco-check-vt eco-tech-check eco-scan-flush eco-xcheck equivalence-eco \
-    eco-rewire-selftest
 SIGNOFF_FROZEN_CHECKS := check-frozen-layouts check-frozen-layouts-selftest
-SIGNOFF_BASE_CHECKS := base-check-clock base-check-floorplan-tree base-check-vt base-tech-check base-scan-flush \
-    base-xcheck equivalence-base base-check-spares base-check-spares-selftest
 SIGNOFF_METAL_CHECKS := metal-check-clock metal-check-vt metal-tech-check metal-scan-flush metal-xcheck metal-map-selftest \
     equivalence-metal metal-check-spares
-SIGNOFF_VIEW_CHECKS := views views-eco views-base views-metal views-check-selftest
+SIGNOFF_DPC64_CHECKS := dpc64-check-clock dpc64-check-floorplan-tree dpc64-check-vt dpc64-tech-check dpc64-scan-flush \
+    dpc64-xcheck equivalence-dpc64 dpc64-check-spares dpc64-check-outline dpc64-check-pins dpc64-deep-paths \
+    dpc64-late-xbar dpc64-late-xbar-selftest
+SIGNOFF_VIEW_CHECKS := views views-metal views-dpc64 views-check-selftest dpc64-top-abstract dpc64-top-abstract-selftest \
+    views-dpc64-compare
 
 # run NAME, CONFIG, OUTPUT FOLDER, OPTIONS: a sign-off run in the background, its exit code kept beside its log
 signoff_run = { signoff run $(2) -j 4 $(4) --out $(3) > $(3).log 2>&1; echo $$? > $(3).status; }
 
 signoff: $(RESULTS)/final.gds $(ECO_RESULTS)/final.gds $(REC_RESULTS)/final.gds $(GRADE_RESULTS)/final.gds \
-        $(BASE_RESULTS)/final.gds $(METAL_RESULTS)/final.gds $(GRADE_DESIGN) $(METAL_DESIGN) $(METAL_NETLIST)
+        $(BASE_RESULTS)/final.gds $(METAL_RESULTS)/final.gds $(DPC64_RESULTS)/final.gds $(GRADE_DESIGN) $(METAL_DESIGN) \
+        $(METAL_NETLIST) $(DPC64_DESIGN)
 	@mkdir -p $(BUILD)/signoff
-	$(call signoff_run,1.0,signoff/dpc.toml,$(BUILD)/signoff/full) & $(call signoff_run,1.1,$(ECO_CONFIG),$(ECO_SIGNOFF)) & wait
+	$(call signoff_run,2.0,$(DPC64_CONFIG),$(DPC64_FULL),--release)
+	@tail -1 $(DPC64_FULL).log
+	$(call signoff_run,1.0,signoff/dpc.toml,$(BUILD)/signoff/full) & $(call signoff_run,1.4.1,$(METAL_CONFIG),$(METAL_FULL),--release) & wait
 	@tail -1 $(BUILD)/signoff/full.log
-	@tail -1 $(ECO_SIGNOFF).log
-	$(call signoff_run,1.4,$(BASE_CONFIG),$(BASE_FULL),--release) & $(call signoff_run,1.4.1,$(METAL_CONFIG),$(METAL_FULL),--release) & wait
-	@tail -1 $(BASE_FULL).log
 	@tail -1 $(METAL_FULL).log
 	@failed=0; \
-	for step in $(SIGNOFF_CHECKS) $(SIGNOFF_ECO_CHECKS) $(SIGNOFF_FROZEN_CHECKS) $(SIGNOFF_BASE_CHECKS) $(SIGNOFF_METAL_CHECKS) \
+	for step in $(SIGNOFF_CHECKS) $(SIGNOFF_FROZEN_CHECKS) $(SIGNOFF_METAL_CHECKS) $(SIGNOFF_DPC64_CHECKS) \
 	        $(SIGNOFF_VIEW_CHECKS); do \
 	    listed=$$(test -f signoff/pending && awk -v key=$$step '$$1 == key' signoff/pending); \
 	    if $(MAKE) --no-print-directory $$step > $(BUILD)/signoff/$$step.log 2>&1; then \
@@ -475,7 +473,7 @@ signoff: $(RESULTS)/final.gds $(ECO_RESULTS)/final.gds $(REC_RESULTS)/final.gds 
 	    echo "=== $$step $$result ($(BUILD)/signoff/$$step.log)"; \
 	done; \
 	test $$failed = 0
-	@for run in $(BUILD)/signoff/full $(ECO_SIGNOFF) $(BASE_FULL) $(METAL_FULL); do \
+	@for run in $(DPC64_FULL) $(BUILD)/signoff/full $(METAL_FULL); do \
 	    test "$$(cat $$run.status)" = 0 || { echo "sign-off failed: $$run.log"; exit 1; }; \
 	done
 

@@ -4,10 +4,18 @@
 .PHONY: ci function check-place check-place-selftest
 
 # Function checks of the sign-off command: locked limits, design description, testbench, mutants. CI runs them on
-# the RTL and bench of release 1.4.1 at 1000 ps (function-metal); with those of 1.0 too it took 24 min against the
-# 20 minute aim, so the frozen RTL's function checks run in make signoff only.
+# the RTL and bench of release 1.4.1 and on those of release 2.0, both at 1000 ps and side by side (function-current);
+# those of the frozen RTL of 1.0 run in make signoff only.
 function:
 	signoff run signoff/dpc.toml --only lock,design,bench,coverage,mutants -j 4 --out $(BUILD)/signoff/function
+
+.PHONY: function-current
+function-current: $(METAL_DESIGN) $(DPC64_DESIGN)
+	@$(MAKE) --no-print-directory function-metal > $(BUILD)/function_metal.log 2>&1 & metal=$$!; \
+	    $(MAKE) --no-print-directory function-dpc64 > $(BUILD)/function_dpc64.log 2>&1; dpc64=$$?; \
+	    wait $$metal; metal=$$?; \
+	    for release in metal dpc64; do echo "--- function-$$release"; tail -4 $(BUILD)/function_$$release.log; done; \
+	    test $$metal = 0 && test $$dpc64 = 0
 
 # The placed design is held to its constraints, macros and supplies in every mode that times it.
 CHECK_PLACE_MODES := layout func shift
@@ -34,13 +42,16 @@ check-place-selftest: $(RESULTS)/5_place.odb
 	    || { echo "placed design check failed for another reason"; tail -5 $(RESULTS)/5_check_selftest.log; exit 1; }
 	@echo "placed design check self-test passed: the unmatched constraint was refused"
 
-# CI places and checks the design that ships, release 1.4 (the placed database of 1.3 with its spares), and runs
-# the function checks on the RTL and bench of release 1.4.1 at its period. The self-tests of the own checks run on
-# the placement of release 1.0, which takes about a minute; the checks of that placement run in make signoff.
-CI_STEPS := tech-check-selftest tech-check function-metal base-spares base-check-place check-place-selftest \
-    base-check-floorplan grade-check-straps base-check-vt-placed base-check-spares-placed base-check-spares-selftest \
-    grade-exceptions exceptions-selftest xcheck base-xcheck-placed base-scan-flush-placed scan-flush-selftest \
-    equivalence-base-placed equivalence-selftest metal-map-selftest base-early
+# CI places and checks release 2.0 (its placed database with spares), and runs the function checks of 1.4.1 and
+# 2.0. The self-tests of the placed design check, the exception check and the equivalence chain run on the
+# placement of release 1.0, which takes about a minute; the checks of that placement run in make signoff. The
+# layout of 1.4.1 and the routed stages of 2.0 are left to make signoff.
+CI_STEPS := tech-check-selftest tech-check function-current dpc64-spares dpc64-check-place check-place-selftest \
+    dpc64-check-floorplan dpc64-check-outline dpc64-check-outline-selftest dpc64-check-pins-placed \
+    dpc64-check-pins-selftest dpc64-check-straps dpc64-check-vt-placed dpc64-check-spares-placed \
+    dpc64-check-spares-selftest dpc64-exceptions exceptions-selftest xcheck dpc64-xcheck-placed dpc64-scan-flush-placed \
+    scan-flush-selftest equivalence-dpc64-placed equivalence-selftest metal-map-selftest dpc64-deep-paths-selftest \
+    dpc64-early
 
 # Every step runs even after a failure, so one landing shows all that is broken. A step whose name is a key of
 # signoff/pending is an open item: it still runs, and counts as open while it fails. Listed and passing is a fault.

@@ -145,8 +145,9 @@ rec-early: $(REC_RESULTS)/6_ties.odb
 
 # FROZEN LAYOUTS OF RELEASES 1.0, 1.1 AND 1.2
 
-# Later releases leave the layouts of 1.0, 1.1 and 1.2 as they are, and their final DEFs must rebuild byte for
-# byte: runs/frozen-layouts.sha256 holds their checksums as recorded in runs/014 (1.0, 1.1) and runs/019 (1.2).
+# Later releases leave the earlier layouts as they are, and their final DEFs must rebuild byte for byte:
+# runs/frozen-layouts.sha256 holds their checksums as recorded in runs/014 (1.0, 1.1), runs/019 (1.2), runs/021 (1.3)
+# and run 027 (1.4, the DEF that runs 023 and 025 signed off).
 FROZEN_LAYOUTS := runs/frozen-layouts.sha256
 .PHONY: check-frozen-layouts check-frozen-layouts-selftest
 

@@ -107,9 +107,12 @@ dpc64-route: $(DPC64_RESULTS)/10_fill.odb
 
 # FINAL STAGE
 
-# As in release 1.4: repair on sign-off's own parasitics of the filled database, recovery beyond the margin that
-# keeps 10 ps for later metal-only changes, and the final layout.
-DPC64_SETUP_MARGIN := 25
+# As in release 1.4: repair on sign-off's own parasitics of the filled database, recovery beyond a margin, and the
+# final layout. This timer reads every input budget of 2.0 from a register 16.7 ps earlier at SS than sign-off's
+# (run 027), so the stage repairs setup to 30 ps on its own reading, which keeps the 10 ps for later metal-only
+# changes at sign-off, and recovers power only beyond 35 ps.
+DPC64_SETUP_MARGIN := 35
+DPC64_FINAL_SETUP := 30
 DPC64_SLACK := $(BUILD)/signoff/dpc64_slack
 
 $(DPC64_SLACK)/report.json: $(DPC64_RESULTS)/10_fill.odb | $(DPC64_DESIGN)
@@ -120,12 +123,12 @@ $(DPC64_SLACK)/report.json: $(DPC64_RESULTS)/10_fill.odb | $(DPC64_DESIGN)
 
 $(DPC64_STAMPS)/final.sha: FORCE $(DPC64_SLACK)/report.json | $(DPC64_RESULTS)/10_fill.odb
 	$(call dpc64_stamp,final,$(DPC64_RESULTS)/10_fill.odb flow/recovery_final.tcl flow/libraries.tcl flow/open.tcl tech/rc.tcl \
-	    $(SDC) $(DPC64_SDC) $(FLOW_HOOKS),$(REC_DONT_USE) $(DPC64_ENV) $(DPC64_SETUP_MARGIN),$(SPEF_CONTENT) \
+	    $(SDC) $(DPC64_SDC) $(FLOW_HOOKS),$(REC_DONT_USE) $(DPC64_ENV) $(DPC64_SETUP_MARGIN) $(DPC64_FINAL_SETUP),$(SPEF_CONTENT) \
 	    $(DPC64_SLACK)/parasitics/SS.spef $(DPC64_SLACK)/parasitics/FF.spef;)
 
 $(DPC64_RESULTS)/final.odb: $(DPC64_STAMPS)/final.sha
 	$(DPC64_ENV) RESULTS=$(DPC64_RESULTS) STAGE_INPUT=10_fill.odb SDC=$(DPC64_SDC) DONT_USE="$$REC_DONT_USE" \
-	    RECOVER_SETUP_MARGIN=$(DPC64_SETUP_MARGIN) ECO_SPEF=$(DPC64_SLACK)/parasitics/CORNER.spef \
+	    RECOVER_SETUP_MARGIN=$(DPC64_SETUP_MARGIN) FINAL_SETUP_MARGIN=$(DPC64_FINAL_SETUP) ECO_SPEF=$(DPC64_SLACK)/parasitics/CORNER.spef \
 	    $(LAYOUT) flow/recovery_final.tcl > $(DPC64_RESULTS)/final.log 2>&1 || { tail -30 $(DPC64_RESULTS)/final.log; exit 1; }
 
 $(DPC64_RESULTS)/final.gds: $(DPC64_RESULTS)/final.odb scripts/merge_gds.py
@@ -242,6 +245,9 @@ views-dpc64: $(DPC64_RESULTS)/final.gds $(DPC64_DESIGN)
 views-dpc64-compare: views-dpc64 views-metal
 	python3 scripts/compare_views.py $(METAL_VIEWS)/dpc_SS.lib $(DPC64_VIEWS)/dpc_SS.lib --corner SS
 
+# The final layout of 1.4, which 2.0 and 1.4.1 leave as it is, must still rebuild to its checksum.
+check-frozen-layouts: $(BASE_RESULTS)/final.odb
+
 # GRID
 
 .PHONY: dpc64-check-straps dpc64-power-sources
@@ -333,3 +339,12 @@ dpc64-check-pins-selftest: $(DPC64_RESULTS)/6_spares.odb $(RESULTS)/2_floorplan.
 	@echo "pin check self-test passed: the three bad layouts were refused"
 include dpc64/top.mk
 include dpc64/bench.mk
+
+# ABSTRACT OF 2.0 IN A TOP
+
+.PHONY: dpc64-top-abstract dpc64-top-abstract-selftest
+dpc64-top-abstract: views-dpc64
+	$(MAKE) --no-print-directory top-abstract TOP_LEF=$(DPC64_VIEWS)/dpc.lef
+
+dpc64-top-abstract-selftest: views-dpc64
+	$(MAKE) --no-print-directory top-abstract-selftest TOP_LEF=$(DPC64_VIEWS)/dpc.lef
