@@ -182,8 +182,6 @@ equivalence-base-placed: $(BASE_RESULTS)/6_spares.odb
 # PICTURES
 
 # runs/023-placed.png: cells, labelled macros, the clock nets and the spare islands of the final layout of 1.4.
-# doc/layout.png, at the head of the README, is that picture at half the scale (ImageMagick), since the viewer
-# draws no cell rows at a coarser scale.
 BASE_PICTURES := $(BUILD)/base_pictures
 
 .PHONY: base-pictures
@@ -193,6 +191,4 @@ base-pictures: $(BASE_RESULTS)/final.odb scripts/picture_placement.tcl
 	    openroad -no_splash -exit scripts/picture_placement.tcl > $(BASE_PICTURES)/placed.log 2>&1 \
 	    || { tail -5 $(BASE_PICTURES)/placed.log; exit 1; }
 	@grep '^picture:' $(BASE_PICTURES)/placed.log
-	convert $(BASE_PICTURES)/placed.png -resize 50% $(BASE_PICTURES)/small.png
 	cp $(BASE_PICTURES)/placed.png runs/023-placed.png
-	cp $(BASE_PICTURES)/small.png doc/layout.png

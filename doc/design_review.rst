@@ -357,3 +357,97 @@ findings followed.
      - The directed test wrote only 0, 16, 31 and 33.
      - Settings 96 and 2049 and writes during a drain were added.
      - bench ``test=ur,drain_floor``
+
+Release 2.0
+-----------
+
+The plan of 2.0 (``doc/plan.rst``, Release 2.0), its RTL patch, the bench
+patch as it stood after its first three tests, and the floorplan, pin and
+grid scripts were read by a reviewer who had no part in them, before the
+first routed layout of 2.0. The reviewer also ran about 75 short
+simulations on five RTL variants and two sketch tests, and the placement
+checks on the trial database. Fifteen findings followed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 34 20
+
+   * - ID
+     - finding
+     - fix
+     - covered by
+   * - R20-1 (high)
+     - No test records reads in a destination's top entries and then contains it; a UR walker that never serves entry 63 passes the bench.
+     - A round of ``full`` records the 8 posted writes first, so that 56 reads land in entries 8 to 63, contains the destination and expects every UR within the drain bound.
+     - bench ``test=deadlock also=full``; fails on the walker that skips entry 63
+   * - R20-2 (medium)
+     - No test takes one source past 511 outstanding reads; a 9-bit count passes the bench.
+     - Test ``source_count``: 512 reads of one source, ``CPL_TIMEOUT`` = 1, 512 discard notices expected.
+     - bench ``test=reset_ring also=source_count``; fails on a 9-bit count
+   * - R20-3 (medium)
+     - The interface table of 2.0 gave the bank macros 256 words; they have 128.
+     - Corrected in ``dpc64/entries64.patch``.
+     - the views' ``interface.rst``
+   * - R20-4 (medium)
+     - The plan read the slack after repair at global routing as margin; before repair 2.0 was worse than 1.4, the worst end belonged to no group of the deepened-path report, and no routed run existed.
+     - The plan gives the slack before and after each repair; the report has a group for the stations; the layout was routed and signed off before the targets were taken as met.
+     - ``make dpc64-deep-paths``; run 027
+   * - R20-5 (medium)
+     - Global routing wants more than detailed routing can fill over 11% of the die, up to 142% on the pin face of the southern even bank pair.
+     - Routed as planned, with a move of the bank column east kept in hand.
+     - run 027 (0 router violations, sign-off DRC)
+   * - R20-6 (medium)
+     - The power estimate scaled the macros' Liberty power with the register count.
+     - The plan scales only the cells' 26.9 mW: 75.4 to 76.7 mW.
+     - sign-off ``power`` (run 027)
+   * - R20-7 (low)
+     - The clock figures of the plan were in no record.
+     - The plan and run 026 quote ``make dpc64-check-clock-placed``.
+     - run 026
+   * - R20-8 (low)
+     - Cell area and count are expected within 1.0% and 1.5% of their targets.
+     - The margins are stated in the plan.
+     - sign-off ``goals`` (run 027)
+   * - R20-9 (low)
+     - Scaled with the die, one pin of station 0 lay 24 nm outside its band and six scan pins outside their 3 um window; the pin check saw only edge and order.
+     - Pins are scaled about the core, scan pins keep their distance from their window's middle, and the check adds layer, shape, track, spacing, band and window.
+     - ``make dpc64-check-pins`` and its self-test (an off-track pin)
+   * - R20-10 (low)
+     - The deepened-path text named the wrong widened logic in ``u_contain`` and compared different ends as one path.
+     - Corrected; the table names the ends of both counts.
+     - ``doc/plan.rst``
+   * - R20-11 (low)
+     - The plan gave no IR estimate.
+     - 2.3 to 2.4% estimated.
+     - sign-off ``ir`` (run 027)
+   * - R20-12 (low)
+     - The interface copy of 2.0 gave ``clk`` at 900 MHz, and its table left out the descriptors' entry fields and the free-list bitmaps.
+     - Corrected in ``dpc64/entries64.patch``.
+     - the views' ``interface.rst``
+   * - R20-13 (low)
+     - ``full`` repeated locked tests in part, and its re-record check had no upper bound.
+     - Its header says what it adds; the waiting write must be granted within three cycles of the free plus the grant latency.
+     - bench ``test=deadlock also=full``; fails on a free list that hands out a freed entry two cycles late
+   * - R20-14 (low)
+     - A test added by ``+also`` reported under the locked run's name.
+     - The SUMMARY line names the added tests.
+     - bench logs
+   * - R20-15 (low)
+     - Wording: the 65th posted write waits rather than being refused; a garbled sentence; an RTL comment about index 63 that no longer holds at 64 entries.
+     - Plan and targets reworded. The comment is in the frozen RTL, whose logic is right at 64, and is left as it is.
+     - ``doc/plan.rst``
+
+Two more points come from the bench work itself, not from the review:
+
+* The check first planned for the late crossbar, that no request gets both an
+  Unsupported Request completion and a delivery, fails the correct design:
+  a read that the crossbar forwards 27 cycles after the block reaches the
+  port and is also answered by a UR at 41 cycles, and the switch drops the
+  port's own completion. The hazard that the floor of 32 guards against is
+  a UR sent while the crossbar can still forward the read, so the test
+  fails a read that reaches the port at or after its UR completion. It
+  passes on 2.0 and 1.4.1 and fails on 1.4 at ``DRAIN_CYCLES`` = 16 (``make
+  dpc64-late-xbar``).
+* The top-entry round assumes that the free list hands out the lowest free
+  entry first, which the specification does not promise; a legal RTL that
+  allocates in another order would fail it.

@@ -248,6 +248,24 @@ views-dpc64-compare: views-dpc64 views-metal
 # The final layout of 1.4, which 2.0 and 1.4.1 leave as it is, must still rebuild to its checksum.
 check-frozen-layouts: $(BASE_RESULTS)/final.odb
 
+# PICTURES
+
+# runs/027-placed.png: cells, labelled macros, the clock nets and the spare islands of the final layout of 2.0.
+# doc/layout.png, at the head of the README, is that picture at half the scale (ImageMagick), since the viewer
+# draws no cell rows at a coarser scale.
+DPC64_PICTURES := $(BUILD)/dpc64_pictures
+
+.PHONY: dpc64-pictures
+dpc64-pictures: $(DPC64_RESULTS)/final.odb scripts/picture_placement.tcl
+	@mkdir -p $(DPC64_PICTURES)
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(DPC64_RESULTS)/final.def PICTURE=$(DPC64_PICTURES)/placed.png PICTURE_SPARES=1 \
+	    openroad -no_splash -exit scripts/picture_placement.tcl > $(DPC64_PICTURES)/placed.log 2>&1 \
+	    || { tail -5 $(DPC64_PICTURES)/placed.log; exit 1; }
+	@grep '^picture:' $(DPC64_PICTURES)/placed.log
+	convert $(DPC64_PICTURES)/placed.png -resize 50% $(DPC64_PICTURES)/small.png
+	cp $(DPC64_PICTURES)/placed.png runs/027-placed.png
+	cp $(DPC64_PICTURES)/small.png doc/layout.png
+
 # GRID
 
 .PHONY: dpc64-check-straps dpc64-power-sources

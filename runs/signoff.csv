@@ -143,3 +143,27 @@ dpc-recovery,setup_slack_ns,0.042262
 dpc-recovery,synth_cells,69438
 dpc-recovery,timed_endpoints,43516
 dpc-recovery,wire_length_um,662756
+dpc64,bench_cycles,13543
+dpc64,bench_deadlock_cycles,172
+dpc64,bench_discard_restart_cycles,56
+dpc64,bench_purge_pass_cycles,256
+dpc64,bench_rel_rate_pct,100
+dpc64,bench_req_rate_pct,100
+dpc64,bench_stalled_discard_entries,8
+dpc64,bench_ur_drain_cycles,128
+dpc64,bench_ur_restart_cycles,24
+dpc64,bench_workload_end_ns,3332
+dpc64,bench_workload_start_ns,412
+dpc64,cell_area_um2,12225.8
+dpc64,core_area_um2,26815.1
+dpc64,die_area_um2,28278.2
+dpc64,excepted_endpoints,23236
+dpc64,exceptions,20
+dpc64,hold_slack_ns,0.006701
+dpc64,max_delays_ns,11
+dpc64,period_ns,1
+dpc64,power_mw,74.9973
+dpc64,setup_slack_ns,0.021038
+dpc64,synth_cells,81211
+dpc64,timed_endpoints,49468
+dpc64,wire_length_um,795147
