@@ -280,7 +280,7 @@ The review of release 1.3 gave four findings.
      - covered by
    * - R3-1
      - The README opens with the floorplan diagram, not with a picture of the layout.
-     - The README opens with ``doc/layout.png``, the final layout of 1.4 at half the scale of ``runs/023-placed.png``: cells, labelled macros, clock nets and spare islands. The diagram stays in the plan.
+     - The README opens with ``doc/layout.png``, the final layout of 1.4 at half the scale of ``runs/023-placed.png`` (from release 2.0 on, that of 2.0 from ``runs/027-placed.png``): cells, labelled macros, clock nets and spare islands. The diagram stays in the plan.
      - ``make base-pictures``
    * - R3-2
      - The mutants give 27 of 30 for 1.2 and 28 of 30 for 1.3 on the same RTL and locked bench.

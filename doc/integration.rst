@@ -457,22 +457,22 @@ period of 979.4 ps (1.2: 1069.8 ps; 020). Largest table entries over each
 group's pins (``scripts/compare_views.py``, 1.2 / 1.3, ps; the views of 1.2
 as run 019 wrote them, those of 1.3 from run 020):
 
-================== ====== ====================== ====================== ======================
-group              check  SS                     TT                     FF
-================== ====== ====================== ====================== ======================
-``st*_req_valid``  setup  276.4 / 208.2          184.5 / 141.2          128.9 / 101.4
-``st*_req_valid``  hold   167.9 / 195.8          139.0 / 157.3          123.9 / 136.7
-``st*_req_desc``   setup  289.6 / 225.9          193.0 / 149.9          137.2 / 106.9
-``st*_req_desc``   hold   207.3 / 223.8          164.8 / 173.7          144.1 / 147.9
-``st*_rel_valid``  setup  261.9 / 203.7          180.1 / 134.6          132.2 / 98.0
-``st*_rel_valid``  hold   179.8 / 214.9          146.4 / 170.0          128.1 / 150.7
-``port_contain``   setup  44.1 / 9.7             31.6 / 6.1             21.6 / 2.1
-``port_contain``   hold   193.0 / 198.9          153.7 / 152.2          131.9 / 127.3
-``cpl_desc``       late   664.0 / 694.4          468.6 / 490.5          359.9 / 374.6
-``port_block``     late   671.4 / 690.6          480.0 / 498.1          372.6 / 391.8
-``port_block``     early  335.3 / 419.7          252.3 / 310.8          205.9 / 249.7
-``st*_grant_valid`` late  785.5 / 671.1          562.9 / 484.1          437.2 / 380.0
-================== ====== ====================== ====================== ======================
+=================== ====== ====================== ====================== ======================
+group               check  SS                     TT                     FF
+=================== ====== ====================== ====================== ======================
+``st*_req_valid``   setup  276.4 / 208.2          184.5 / 141.2          128.9 / 101.4
+``st*_req_valid``   hold   167.9 / 195.8          139.0 / 157.3          123.9 / 136.7
+``st*_req_desc``    setup  289.6 / 225.9          193.0 / 149.9          137.2 / 106.9
+``st*_req_desc``    hold   207.3 / 223.8          164.8 / 173.7          144.1 / 147.9
+``st*_rel_valid``   setup  261.9 / 203.7          180.1 / 134.6          132.2 / 98.0
+``st*_rel_valid``   hold   179.8 / 214.9          146.4 / 170.0          128.1 / 150.7
+``port_contain``    setup  44.1 / 9.7             31.6 / 6.1             21.6 / 2.1
+``port_contain``    hold   193.0 / 198.9          153.7 / 152.2          131.9 / 127.3
+``cpl_desc``        late   664.0 / 694.4          468.6 / 490.5          359.9 / 374.6
+``port_block``      late   671.4 / 690.6          480.0 / 498.1          372.6 / 391.8
+``port_block``      early  335.3 / 419.7          252.3 / 310.8          205.9 / 249.7
+``st*_grant_valid``  late  785.5 / 671.1          562.9 / 484.1          437.2 / 380.0
+=================== ====== ====================== ====================== ======================
 
 * Setup times at the station inputs fall by 44 to 68 ps at SS: the cones
   behind them were built faster for the shorter period.
@@ -572,3 +572,69 @@ model gives ``clk`` a minimum period of 978.8 ps, as 1.4 (025;
 new sign-off run of 1.3 for its parasitics (SIGNOFF PASS, 30 checks),
 gives against 1.3 the changes that 1.4 gives above, to within 0.5 ps, and
 a minimum period of 978.8 ps against 979.4 ps.
+
+Release 2.0 (block ``dpc64``)
+-----------------------------
+
+Release 2.0 is the design of 1.4.1 with 64 entries per destination in
+place of 40, on an outline of its own (``doc/plan.rst``, Release 2.0). Its
+ports, port widths, registers and reset values are those of 1.4.1; the
+interface specification that its views carry (``interface.rst``, from
+``dpc64/entries64.patch``) lists the values that follow the entry count.
+Software sees more outstanding entries: a destination now takes 56 reads
+and 64 entries in all before ``RETRY``. The cell in every view is still
+named ``dpc``, so a top holds either block, not both. ``make views-dpc64``
+builds the views into ``build/views_dpc64`` from the parasitics of the
+sign-off run of 2.0 (``build/signoff/dpc64_full``). Figures marked (027)
+come from run 027.
+
+The die is 137.808 x 205.200 um (28,278 um²; 1.4.1: 130.464 x
+194.400 um), with the core inset by 2.16 um on every side as before, so
+the abstract (``dpc.lef``, ``SIZE 137.808 BY 205.2``) is 7.344 um wider
+and 10.8 um taller. The pins keep their edges, layers, shapes and the
+order along each edge (``make dpc64-check-pins`` against 1.4.1, 027); their
+places along the edge are scaled with the core, and the scan pins keep
+their distance from the middle of their seventh:
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - span in 2.0 (um) (027)
+   * - west
+     - y: st0 152.8 to 166.1, st1 102.6 to 115.9, st2 89.2 to 102.5,
+       st3 39.0 to 52.3
+   * - north
+     - x: 42.5 to 45.7
+   * - east
+     - y: 101.5 to 114.5
+   * - south
+     - x: chains at 14.5, 33.3, 52.2, 71.8, 90.8, 104.7 and 123.2; ring
+       41.4 to 51.4; ``scan_in[7]`` at 34.6, ``scan_out[7]`` at 97.0
+
+The supply pins are the ends of the M6 and M7 straps on the four edges, as
+in 1.x, at the places of the grid of 2.0: 150 for each rail, listed as the
+``[power]`` feed points of ``signoff/dpc64_common.toml``. The static drop
+fed there is 2.20% on VDD and 2.19% on VSS (027).
+
+Against the SS model of 1.4.1, the same 746 pins stand, and
+``clk`` has a minimum period of 963.9 ps (1.4.1: 978.8 ps). The clock tree
+is 29.8 ps longer at its latest (376.4 ps in the model), and the budgets
+at the ports moved by up to 65 ps (``make views-dpc64-compare``, 027):
+
+* clock to output rose by 36 to 65 ps late on ``st*_grant_status``,
+  ``st*_purge_*``, ``st*_rel_ready``, ``st*_req_ready`` and ``scan_out``,
+  and fell by 27 to 44 ps on ``cpl_desc`` and ``cpl_valid``;
+* setup at the inputs fell by 20 to 60 ps on ``st*_req_*``,
+  ``st*_rel_valid`` and ``cpl_ready``, and rose by 110.7 ps on
+  ``scan_en`` against ``clk``;
+* hold at the inputs rose by 20 to 54 ps on ``st*_req_*`` and
+  ``st*_rel_valid``, and the
+  hold of ``scan_en`` against ``ring_clk`` is now -41.1 ps (1.4.1:
+  -18.8 ps).
+
+``make dpc64-top-abstract`` placed the abstract of 2.0 in a top of its own
+(178.128 x 257.040 um) and had the router join every one of its 746 signal
+pins to a top-level pin on M1 to M7: 746 nets joined, 0 violations,
+15,910.8 um of wire (027). Its self-test refused a pin buried under the
+block's obstructions, a cut wire and a wire on M8.

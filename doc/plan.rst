@@ -1284,3 +1284,19 @@ M7 as the top layer, DRC and LVS. The bench of 2.0 must reach the coverage
 and mutant bars, and the equivalence chain (RTL of 2.0 = its synthesis =
 final netlist without its free spares), the reset check and the scan flush
 must pass on the final netlist.
+
+Results
+~~~~~~~
+
+Run 027 (``runs/027-release-2.0.rst``, work tree) meets every target:
+SIGNOFF PASS of ``signoff/dpc64.toml`` (28 checks, goals passed), ``clk``
+at 1.000 ns with setup +21.0 ps at SS (+146.3 TT, +190.2 FF), hold
++6.7 ps at FF, a die of 28,278 um², 94,297 placed cells and 12,225.8 um²
+with the spares, 75.00 mW, SLVT 4.3%, clock insertion 266.0 to 315.7 ps
+and skew 49.7 ps at SS, IR drop 2.20% on VDD and 2.19% on VSS, a minimum
+period of 963.9 ps in the SS model, every cell within 16.6 um of a spare
+island, 100% request and release rate, and the bench's 64-entry tests
+passing. The final stage needed a second attempt: the flow reads the input
+budgets 16.7 ps early against sign-off, and the first final layout kept
+only +8.7 ps. The cell count and area are within 0.2% and 1.4% of their
+targets.

@@ -52,3 +52,25 @@ wires estimated from placement (``make dpc64-deep-paths``)::
 synthesis and that netlist equal to the placed netlist without its free
 spares (50 s). Not run here: detailed routing, sign-off and the bench of
 2.0.
+
+Two more trials followed the review of the plan (R20-9 and the clock).
+With the pins scaled about the core, the pin check passed with its new
+track, band and window checks, but the tree stage ended with 99.6 ps of
+skew at SS: two quadrant taps were early together (214.5 and 215.5 ps
+against 233.6 and 286.3 ps), and the balancing rule of 1.4, which delays
+the earliest tap only while that narrows the spread, stopped at once.
+With ``TREE_BALANCE=latest`` it added 8 delay buffers and the taps ended
+between 275.4 and 284.0 ps; the placed tree has 34.8 ps of skew at SS.
+That last trial, which run 027 routed, gave:
+
+===================================== ================
+figure                                last trial
+===================================== ================
+setup at SS after repair, placed      +60.6 ps
+setup at SS after the tree, repaired  -6.7 / +15.6 ps
+setup at SS at global routing,        -94.5 / +10.9 ps
+before / after repair
+hold at FF after global routing       +7.6 ps
+standard cells after the tree         92,276
+spare islands, reach                  68, 16.6 um
+===================================== ================

@@ -27,8 +27,10 @@ run stage reached                   WNS           TNS hold  overflow DRC      ce
 021 1.0 to 1.3 clean checkout       +12.0         0   +5.9  0        0        75,780 10,150 um² of cells, 58.5%
 022 1.4 trial, spares unstitched    +33.4         0   +5.8  0        0        78,186 10,460 um² of cells
 023 release 1.4 with spares         +11.7         0   +7.1  0        0        78,467 10,389 um² of cells, 59.5%
-024 release 1.4.1, metal-only ECO  +11.7         0   +7.1  0        0        78,467 10,389 um² of cells, 59.5%
-025 1.4, 1.4.1 clean checkout      +11.7         0   +7.1  0        0        78,467 10,389 um² of cells, 59.5%
+024 release 1.4.1, metal-only ECO   +11.7         0   +7.1  0        0        78,467 10,389 um² of cells, 59.5%
+025 1.4, 1.4.1 clean checkout       +11.7         0   +7.1  0        0        78,467 10,389 um² of cells, 59.5%
+026 2.0 synthesis, placement trial  +10.9 (grt)   0   +7.6  0        n/a      92,276 12,300 um² of cells (est.)
+027 release 2.0 at 64 entries       +21.0         0   +6.7  0        0        94,297 12,226 um² of cells, 60%
 === =============================== ============= === ===== ======== ======== ====== ==========================
 
 DRC counts the router's violations; 4 (deck) are the sign-off deck's markers.
@@ -68,3 +70,8 @@ Run 024 is the metal-only change of release 1.4.1 on the final layout of run 023
 machine before it was read. Run 025 built all six layouts from a clean checkout of 521320e and passed the
 sign-offs of 1.0, 1.1, 1.4 and 1.4.1 (1.4 and 1.4.1 with ``--release``) and every own check but the reset check
 of 1.0; its row gives the figures of 1.4.1, whose timing, power, cell and area figures equal those of 1.4.
+
+Run 026 synthesized the RTL of 2.0 (64 entries per destination) and placed it on its own outline through global
+routing (work tree, commits up to a5e2dc2 and the fixes of 42e76a7 and 6e8508d); its row gives the last trial.
+Run 027 is the first routed layout of 2.0 and its sign-off (work tree, commits up to 1167faf), whose figures are
+recorded under ``dpc64`` in ``runs/signoff.csv``.
