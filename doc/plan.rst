@@ -1299,4 +1299,5 @@ island, 100% request and release rate, and the bench's 64-entry tests
 passing. The final stage needed a second attempt: the flow reads the input
 budgets 16.7 ps early against sign-off, and the first final layout kept
 only +8.7 ps. The cell count and area are within 0.2% and 1.4% of their
-targets.
+targets. Run 028 repeated the sign-off with ``--release`` (29 checks,
+record 26 of 26).

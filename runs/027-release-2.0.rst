@@ -92,4 +92,5 @@ it does not count (the first a short on M5). Sign-off's LVS passed and
 its DRC found nothing in the windows it ran. The 12 were not located: a
 DRC listing of the whole die in OpenROAD grew past 25 GB and was stopped.
 
-Not run here: ``--release``, and the clean checkout.
+Not run here: the clean checkout. Run 028 repeated this sign-off with
+``--release``.

@@ -31,6 +31,7 @@ run stage reached                   WNS           TNS hold  overflow DRC      ce
 025 1.4, 1.4.1 clean checkout       +11.7         0   +7.1  0        0        78,467 10,389 um² of cells, 59.5%
 026 2.0 synthesis, placement trial  +10.9 (grt)   0   +7.6  0        n/a      92,276 12,300 um² of cells (est.)
 027 release 2.0 at 64 entries       +21.0         0   +6.7  0        0        94,297 12,226 um² of cells, 60%
+028 2.0 with the release bars       +21.0         0   +6.7  0        0        94,297 12,226 um² of cells, 60%
 === =============================== ============= === ===== ======== ======== ====== ==========================
 
 DRC counts the router's violations; 4 (deck) are the sign-off deck's markers.
@@ -75,3 +76,4 @@ Run 026 synthesized the RTL of 2.0 (64 entries per destination) and placed it on
 routing (work tree, commits up to a5e2dc2 and the fixes of 42e76a7 and 6e8508d); its row gives the last trial.
 Run 027 is the first routed layout of 2.0 and its sign-off (work tree, commits up to 1167faf), whose figures are
 recorded under ``dpc64`` in ``runs/signoff.csv``.
+Run 028 repeated the sign-off of run 027 with ``--release``; its figures matched that record.
