@@ -32,6 +32,7 @@ run stage reached                   WNS           TNS hold  overflow DRC      ce
 026 2.0 synthesis, placement trial  +10.9 (grt)   0   +7.6  0        n/a      92,276 12,300 um² of cells (est.)
 027 release 2.0 at 64 entries       +21.0         0   +6.7  0        0        94,297 12,226 um² of cells, 60%
 028 2.0 with the release bars       +21.0         0   +6.7  0        0        94,297 12,226 um² of cells, 60%
+029 router check, 1.0 to 2.0        n/a           n/a n/a   n/a      12 (2.0) n/a    n/a
 === =============================== ============= === ===== ======== ======== ====== ==========================
 
 DRC counts the router's violations; 4 (deck) are the sign-off deck's markers.
@@ -77,3 +78,6 @@ routing (work tree, commits up to a5e2dc2 and the fixes of 42e76a7 and 6e8508d);
 Run 027 is the first routed layout of 2.0 and its sign-off (work tree, commits up to 1167faf), whose figures are
 recorded under ``dpc64`` in ``runs/signoff.csv``.
 Run 028 repeated the sign-off of run 027 with ``--release``; its figures matched that record.
+Run 029 ran the layout tool's rule check on the seven final layouts in the work tree: none on 1.0 to 1.4.1, and
+on 2.0 the 12 that the router does not count, M5 supply straps over the M5 keep-out strips at the register
+files' pin edges (its DRC column counts those, not drawn faults).

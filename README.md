@@ -36,10 +36,11 @@ recorded runs (`doc/releases.rst`).
   RM-5).
 - Size against the first plan of about 50,000 instances: 78,467 placed
   cells in 1.4.1 and 94,297 in 2.0.
-- The router reports 12 violations among cells or supplies of 2.0 that it
-  does not count (the first a short on M5); sign-off's LVS passes and its
-  DRC, which ran on 59 of 294 windows, found none, but they were not
-  located (run 027).
+- The 12 violations of 2.0 that the router does not count are located
+  (run 029): M5 supply straps drawn over the 0.3 um M5 routing keep-outs at
+  the register files' pin edges, no two drawn shapes; sign-off's DRC
+  windows cover 4 stretches of those edges and found nothing, the rest was
+  checked by the layout tool alone. 1.0 to 1.4.1 have none.
 - The top-entry test of 2.0 assumes the lowest free entry is taken first,
   which the specification does not promise (`doc/design_review.rst`).
 
