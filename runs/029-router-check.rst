@@ -49,9 +49,13 @@ Sign-off's DRC ran on 59 of its 294 windows of about 11 um in run 028,
 and found nothing. Read from the window files of that run (the extent of
 the shapes in each), 4 of them hold parts of the bank pin edges under
 these straps: x 67.8 to 80.5 and 87.2 to 99.8 um at y 18.9 to 30.0 um,
-and the same at y 106.7 to 118.0 um. The rest of the 12 strips' length
-was seen only by the layout tool's check, which found no other violation
-there.
+and the same at y 106.7 to 118.0 um. A further draw of windows,
+``signoff run signoff/dpc64.toml --only drc --seed 2 -j 3`` on the same
+layout (15 min, a partial run and no sign-off), also found nothing in its
+59 windows; the two draws cover 101 distinct windows of 294, and windows
+on the pin edges at y 18.9 to 30.0, 87.2 to 91.5 and 106.7 to 118.0 um.
+The rest of the strips' length was seen only by the layout tool's check,
+which found no other violation there.
 
 Macros that abut
 ----------------
