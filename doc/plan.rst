@@ -1300,4 +1300,7 @@ passing. The final stage needed a second attempt: the flow reads the input
 budgets 16.7 ps early against sign-off, and the first final layout kept
 only +8.7 ps. The cell count and area are within 0.2% and 1.4% of their
 targets. Run 028 repeated the sign-off with ``--release`` (29 checks,
-record 26 of 26).
+record 26 of 26). Run 030 (``runs/030-release-2.0-clean.rst``) rebuilt the
+same final DEF from a clean checkout of 16dbf0d and gave SIGNOFF PASS with
+``--release`` beside the sign-offs of 1.0 and 1.4.1, every own check of 2.0
+passing.

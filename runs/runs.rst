@@ -33,6 +33,7 @@ run stage reached                   WNS           TNS hold  overflow DRC      ce
 027 release 2.0 at 64 entries       +21.0         0   +6.7  0        0        94,297 12,226 um² of cells, 60%
 028 2.0 with the release bars       +21.0         0   +6.7  0        0        94,297 12,226 um² of cells, 60%
 029 router check, 1.0 to 2.0        n/a           n/a n/a   n/a      12 (2.0) n/a    n/a
+030 1.0, 1.4.1, 2.0 clean checkout  +21.0         0   +6.7  0        0        94,297 12,226 um² of cells, 60%
 === =============================== ============= === ===== ======== ======== ====== ==========================
 
 DRC counts the router's violations; 4 (deck) are the sign-off deck's markers.
@@ -81,3 +82,6 @@ Run 028 repeated the sign-off of run 027 with ``--release``; its figures matched
 Run 029 ran the layout tool's rule check on the seven final layouts in the work tree: none on 1.0 to 1.4.1, and
 on 2.0 the 12 that the router does not count, M5 supply straps over the M5 keep-out strips at the register
 files' pin edges (its DRC column counts those, not drawn faults).
+Run 030 built all seven layouts from a clean checkout of 16dbf0d and passed the sign-offs of 2.0 and 1.4.1 (both
+with ``--release``) and 1.0, and every own check but the reset check of 1.0; the final DEFs of 2.0 and 1.4.1 equal
+those of runs 027 and 024, and those of 1.0 to 1.4 their checksums. Its row gives the figures of 2.0.

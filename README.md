@@ -16,16 +16,15 @@ planned 64 on a larger outline.
 
 **Status.** The current releases are 1.4.1 (block `dpc`, 40 entries) and
 2.0 (block `dpc64`, 64 entries). 1.4.1 gives SIGNOFF PASS with `--release`
-from a clean checkout (run 025). 2.0 gives SIGNOFF PASS with `--release`
-in the work tree (runs 027 and 028, 29 checks, record 26 of 26) with every
-target met and every own check passed; the clean `make signoff` that signs
-off 1.0, 1.4.1 and 2.0 together is not yet made. Releases 1.1 to 1.4 are
-rebuilt to their recorded checksums, their sign-off standing on their
-recorded runs (`doc/releases.rst`).
+from a clean checkout (runs 025 and 030). 2.0 gives SIGNOFF PASS with
+`--release` from one clean `make signoff` of 16dbf0d (run 030, 2 h 46 min),
+which also signs off 1.0 and 1.4.1 (`--release`); every target of 2.0 is
+met and every own check passes but the reset check of 1.0. Releases 1.1 to
+1.4 are rebuilt there to their recorded checksums, their sign-off standing
+on their recorded runs (`doc/releases.rst`).
 
 **Open.**
 
-- The clean `make signoff` of 2.0 with 1.0 and 1.4.1 (see the status).
 - Release 1.0 is not signed off in full: the four-state reset check fails
   on its routed netlist (`signoff/pending`, `xcheck-final`); its RTL is
   frozen, and the fix lives in 1.1 and later.
@@ -55,7 +54,7 @@ recorded runs (`doc/releases.rst`).
 | 1.3 | d74711d (record and sign-off; layout of the flow of f813093) | runs/020, runs/021 (clean checkout, four configurations, 1.3 with `--release`) | the 1.1 RTL synthesized and laid out at 1.000 ns by the stages of 1.2, recovery margin 20 ps; same RTL as 1.1, same ports, pins, outline and macros as 1.2; views from sign-off's parasitics |
 | 1.4 | 21c5a0c (record and sign-off; layout of the flow of 469f36e) | runs/023, runs/025 (clean checkout, 1.4 with `--release`) | 1.3 laid out again with 59 islands of spare cells (29 gates and 2 flops each) for metal-only changes; same RTL, ports, pins and outline as 1.3 |
 | 1.4.1 | 521320e (record; change of the flow of 6af43f4) | runs/024, runs/025 (clean checkout, `--release`) | `DRAIN_CYCLES` below 32 acts as 32 (`eco/drain_floor.patch`), made on 1.4 in the metal and via layers alone: 22 spares used, 45 nets rerouted, no cell changed |
-| 2.0 (block `dpc64`) | 1167faf (record and sign-off; layout of the flow of d3e2de0) | runs/027, runs/028 (work tree, `--release`) | 64 entries per destination (`dpc64/entries64.patch`) on its own outline, 137.808 x 205.200 um, with the tests of `dpc64/bench.patch`; same ports, pin order per edge and registers as 1.4.1 |
+| 2.0 (block `dpc64`) | 1167faf (record and sign-off; layout of the flow of d3e2de0) | runs/027, runs/028 (work tree, `--release`), runs/030 (clean checkout of 16dbf0d, `--release`) | 64 entries per destination (`dpc64/entries64.patch`) on its own outline, 137.808 x 205.200 um, with the tests of `dpc64/bench.patch`; same ports, pin order per edge and registers as 1.4.1 |
 
 RTL freeze: the RTL of commit e2cea79 is frozen. The three changes since
 then are listed with their reasons in `doc/plan.rst` (RTL freeze). Releases
@@ -69,7 +68,9 @@ then are listed with their reasons in `doc/plan.rst` (RTL freeze). Releases
 
 The targets table holds the current releases. Figures of 1.4.1 come from
 run 025 on a clean checkout of 521320e; those of 2.0 from run 027 in the
-work tree (layout of the flow of d3e2de0, record committed in 1167faf).
+work tree (layout of the flow of d3e2de0, record committed in 1167faf),
+which run 030 rebuilt byte for byte from a clean checkout of 16dbf0d and
+signed off with `--release`.
 Where a cell names another run, the figure comes from that run. The
 columns of releases 1.0 to 1.4 are in `doc/releases.rst`.
 
@@ -100,7 +101,7 @@ columns of releases 1.0 to 1.4 are in `doc/releases.rst`.
 | mutants | 85% of all, 70% of control | 28 of 30, 17 of 20 | 28 of 30, 18 of 20 |
 | four-state reset check, routed netlist | no control output unknown after reset | passes on the ECO netlist | passes |
 | scan | every chain flushes | the chains of 1.4 | 8 chains with the spare flops |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks with `--release`, from one clean `make signoff` (runs/025) | SIGNOFF PASS, 28 checks, in the work tree with `--record` (runs/027), and 29 checks with `--release`, record 26 of 26 (runs/028) |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks with `--release`, from one clean `make signoff` (runs/025, again in runs/030) | SIGNOFF PASS with `--release` from one clean `make signoff` (runs/030: 28 checks, lock not applicable in a clone; goals 8 of 8, record 26 of 26); in the work tree 28 checks with `--record` (runs/027) and 29 with `--release` (runs/028) |
 
 ## Using it
 
