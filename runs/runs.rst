@@ -34,6 +34,7 @@ run stage reached                   WNS           TNS hold  overflow DRC      ce
 028 2.0 with the release bars       +21.0         0   +6.7  0        0        94,297 12,226 um² of cells, 60%
 029 router check, 1.0 to 2.0        n/a           n/a n/a   n/a      12 (2.0) n/a    n/a
 030 1.0, 1.4.1, 2.0 clean checkout  +21.0         0   +6.7  0        0        94,297 12,226 um² of cells, 60%
+031 2.0, 18 more DRC draws          n/a           n/a n/a   n/a      0        n/a    n/a
 === =============================== ============= === ===== ======== ======== ====== ==========================
 
 DRC counts the router's violations; 4 (deck) are the sign-off deck's markers.
@@ -85,3 +86,5 @@ files' pin edges (its DRC column counts those, not drawn faults).
 Run 030 built all seven layouts from a clean checkout of 16dbf0d and passed the sign-offs of 2.0 and 1.4.1 (both
 with ``--release``) and 1.0, and every own check but the reset check of 1.0; the final DEFs of 2.0 and 1.4.1 equal
 those of runs 027 and 024, and those of 1.0 to 1.4 their checksums. Its row gives the figures of 2.0.
+Run 031 drew sign-off's DRC windows on the final layout of 2.0 with 18 more seeds, none with a violation; with
+runs 028 and 029 about 258 of the 294 windows have been checked (``scripts/drc_windows.py``).

@@ -86,7 +86,7 @@ columns of releases 1.0 to 1.4 are in `doc/releases.rst`.
 | grid straps | at most 30% of M6 and M7 tracks | grid of 1.4 (M6 29.7%, M7 29.9%) | M6 29.5%, M7 29.3% (M3 10.4%, M4 29.0%; run 026) |
 | Vt mix | SLVT at most 32% of cells | 2.9% SLVT | 4.3% SLVT |
 | static IR drop per rail, fed at the edges | at most 3% | 2.10% VDD, 2.12% VSS (estimate) | 2.20% VDD, 2.19% VSS (estimate) |
-| DRC | no marker | 0 markers in the checked windows | 0 markers in the 59 checked windows of 294 |
+| DRC | no marker | 0 markers in the checked windows | 0 markers in the 59 checked windows of 294; 0 in 19 more draws of 59 (runs/029, runs/031), about 258 of the 294 windows in all |
 | equivalence, own step | proved | patched RTL = its synthesis = final netlist without its free spares | RTL of 2.0 = its synthesis = final netlist without its free spares |
 | ECO size | 1.4.1: no cell changed, at most 100 nets rerouted | 0 cells added, removed, moved or resized, 45 nets rerouted, 22 spares used | n/a (new layout) |
 | placed standard cells | 1.4.1: at most 80,000; 2.0: at most 96,000 and 94,500 (`doc/plan.rst`) | 78,467 | 94,297, spares included |
