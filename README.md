@@ -37,9 +37,10 @@ on their recorded runs (`doc/releases.rst`).
   cells in 1.4.1 and 94,297 in 2.0.
 - The 12 violations of 2.0 that the router does not count are located
   (run 029): M5 supply straps drawn over the 0.3 um M5 routing keep-outs at
-  the register files' pin edges, no two drawn shapes; sign-off's DRC
-  windows cover 4 stretches of those edges and found nothing, the rest was
-  checked by the layout tool alone. 1.0 to 1.4.1 have none.
+  the register files' pin edges, no two drawn shapes. Sign-off's DRC found
+  nothing in 20 draws of windows (runs 029 and 031), but not every stretch
+  of those edges was drawn; the layout tool's check saw them all. 1.0 to
+  1.4.1 have none.
 - The top-entry test of 2.0 assumes the lowest free entry is taken first,
   which the specification does not promise (`doc/design_review.rst`).
 
