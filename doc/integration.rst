@@ -97,24 +97,31 @@ switch must leave room for the block's share in its own budget.
 Clocks
 ------
 
-``clk`` runs at 900 MHz (1.111 ns) and ``ring_clk`` at 100 MHz, asynchronous
-to each other. Insertion delay and skew of ``clk`` at the flops, on
-sign-off's parasitics, from ``make check-clock-routed`` (008):
+``clk`` runs at 1.0 GHz (1.000 ns) in the current releases, 1.4.1 and
+2.0, as it has since release 1.3. Releases 1.0 to 1.2 run it at 900 MHz
+(1.111 ns). ``ring_clk`` runs at 100 MHz in every release, asynchronous to
+``clk``. Insertion delay and skew of ``clk`` at the flops, on sign-off's
+parasitics, from the clock check of each release (``make
+check-clock-routed`` for 1.0, ``metal-check-clock`` for 1.4.1 and
+``dpc64-check-clock`` for 2.0):
 
-====== ========================== ===========
-corner insertion delay (ps)       skew (ps)
-====== ========================== ===========
-SS     229.9 to 289.9             60.0
-FF     145.9 to 190.6             44.7
-====== ========================== ===========
+======= ======= ============================ =========== =========== ====================
+release ``clk`` insertion delay at SS (ps)   skew SS     skew FF     run
+======= ======= ============================ =========== =========== ====================
+1.4.1   1.0 GHz 241.5 to 287.5               46.0 ps     41.1 ps     025, the tree of 1.4
+2.0     1.0 GHz 266.0 to 315.7               49.7 ps     41.3 ps     027
+1.0     900 MHz 229.9 to 289.9               60.0 ps     44.7 ps     008
+======= ======= ============================ =========== =========== ====================
 
-The SRAM clock pins sit behind their own clock gates and end the earliest
-(229.9 ps at SS, against 243.8 ps for the first register).
+The insertion delay at FF was recorded for 1.0 only: 145.9 to 190.6 ps
+(008). In 1.0 the SRAM clock pins, which sit behind their own clock gates,
+end the earliest (229.9 ps at SS, against 243.8 ps for the first
+register).
 
 The switch balances its neighbouring registers against these figures. The
-timing models give the same tree as ``min_clock_tree_path`` and
-``max_clock_tree_path`` of ``clk`` (SS 219.4 and 291.0 ps, FF 140.7 and
-192.4 ps, at the smallest clock slew of the table; 008).
+timing models of each release give its tree as ``min_clock_tree_path`` and
+``max_clock_tree_path`` of ``clk`` (1.0: SS 219.4 and 291.0 ps, FF 140.7
+and 192.4 ps, at the smallest clock slew of the table; 008).
 
 Port budgets
 ------------
