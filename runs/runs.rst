@@ -35,6 +35,7 @@ run stage reached                   WNS           TNS hold  overflow DRC      ce
 029 router check, 1.0 to 2.0        n/a           n/a n/a   n/a      12 (2.0) n/a    n/a
 030 1.0, 1.4.1, 2.0 clean checkout  +21.0         0   +6.7  0        0        94,297 12,226 um² of cells, 60%
 031 2.0, 18 more DRC draws          n/a           n/a n/a   n/a      0        n/a    n/a
+032 interface rules, sign-off       +21.0         0   +6.7  0        0        94,297 12,226 um² of cells, 60%
 === =============================== ============= === ===== ======== ======== ====== ==========================
 
 DRC counts the router's violations; 4 (deck) are the sign-off deck's markers.
@@ -88,3 +89,5 @@ with ``--release``) and 1.0, and every own check but the reset check of 1.0; the
 those of runs 027 and 024, and those of 1.0 to 1.4 their checksums. Its row gives the figures of 2.0.
 Run 031 drew sign-off's DRC windows on the final layout of 2.0 with 18 more seeds, none with a violation; with
 runs 028 and 029 about 258 of the 294 windows have been checked (``scripts/drc_windows.py``).
+Run 032 checked the interface rules of 1.4.1 and 2.0 against the RTL in directed simulations and passed the
+sign-offs of 2.0, 1.4.1 (both with ``--release``) and 1.0 in the work tree; its row gives the figures of 2.0.
