@@ -988,6 +988,18 @@ each value back and sees drains of 32, 32, 32, 33, 96 and 2049 cycles
 beyond the engine's latency at the reset value, then makes five writes
 while a drain time runs, which move its end to the new effective drain or
 to the next cycle where it has already run that long.
+The same patch adds a second directed test, ``test=ur_order``, at the end
+of that run (``+test=ur,drain_floor,ur_order``). It checks the order in
+which the UR engine takes destinations, as the interface specification
+states it (UR engine): in port order, starting after the destination that
+it walked last. Each of six rounds contains one port alone and lets its
+read be answered, so that the port is the one walked last, then contains a
+set of three to five ports at one edge, with one to three stranded reads
+each from ports outside the set, and expects the UR completions one destination after another in port
+order after that port. Every set holds the port just below it, which must
+come last; the last two rounds hold the port itself as well. The test
+fails on an engine that starts its search at the destination below the
+last one instead of above it (run 033).
 
 The layout change
 ~~~~~~~~~~~~~~~~~
@@ -1076,7 +1088,9 @@ value that follows the entry count. No port, register field or reset value
 changes. ``make dpc64-source`` writes the patched copy to
 ``build/dpc64/src``, and the 1.x sources stay as they are. The bench is the
 locked bench with ``eco/drain_floor_bench.patch`` and
-``dpc64/bench.patch``, which only adds tests. The layout runs the stages of
+``dpc64/bench.patch``, which only adds tests; it runs ``ur_order`` of the
+bench patch of 1.4.1 through ``+also`` after ``late_xbar``, so that the
+tests before it keep their stimulus. The layout runs the stages of
 1.4, spares included, in ``build/dpc64_layout`` (``dpc64/dpc64.mk``), with
 a floorplan, pin and grid script of its own. Sign-off reads
 ``signoff/dpc64.toml``.

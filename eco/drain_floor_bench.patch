@@ -6,7 +6,7 @@ diff -ru a/design.json b/design.json
        "+test=workload",
        "+test=contain",
 -      "+test=ur",
-+      "+test=ur,drain_floor",
++      "+test=ur,drain_floor,ur_order",
        "+test=purge",
        "+test=recovery",
        "+test=ring,trigger",
@@ -159,7 +159,7 @@ diff -ru a/tb/dpc_tb_ring.svh b/tb/dpc_tb_ring.svh
 diff -ru a/tb/dpc_tb_tests.svh b/tb/dpc_tb_tests.svh
 --- a/tb/dpc_tb_tests.svh
 +++ b/tb/dpc_tb_tests.svh
-@@ -1817,6 +1817,100 @@
+@@ -1817,6 +1817,180 @@
      end
    endtask
  
@@ -257,14 +257,95 @@ diff -ru a/tb/dpc_tb_tests.svh b/tb/dpc_tb_tests.svh
 +    reg_expect(REG_DRAIN, 64);
 +  endtask
 +
++  // UR WALK ORDER
++  // The engine takes the destinations that have work in port order, starting after the one that it walked last
++  // (doc/interface.rst, UR engine). A round first contains port x alone with one stranded read, so that x is the
++  // destination walked last, and then contains a set of ports at one edge, each holding stranded reads from
++  // ports outside the set. Their drain times end at one edge, so all of them have work when the engine picks
++  // the first. The UR completions must come one destination after another, in port order after x. Every set
++  // holds x - 1, which comes last; the last two rounds also hold x itself, which then comes after x - 1.
++  task automatic ur_wait(int unsigned numbers [$], int limit);
++    int waited = 0;
++    bit all;
++    do begin
++      all = 1'b1;
++      foreach (numbers[i]) if (!outcome.exists(numbers[i])) all = 1'b0;
++      if (!all) cycles(1);
++      waited++;
++    end while (!all && waited < limit);
++  endtask
++
++  task automatic test_ur_order();
++    int rounds = 6;
++    cpl_mode = 1;
++    for (int round = 0; round < rounds; round++) begin
++      int x = random_range(0, 15);
++      logic [15:0] set = 16'h1 << ((x + 15) % 16);
++      int size = 3 + random_range(0, 2);
++      int unsigned first [$];
++      int unsigned reads [$];
++      int destination [int unsigned];
++      int sources [$];
++      int order [$];
++      int expected [$];
++      string seen = "";
++      string wanted = "";
++      if (round >= rounds - 2) set |= 16'h1 << x;
++      while ($countones(set) < size) set |= 16'h1 << random_range(0, 15);
++      for (int p = 0; p < port_count; p++) if (!set[p] && p != x) sources.push_back(p);
++
++      // x is walked last
++      first.push_back(send(sources[random_range(0, sources.size() - 1)], x, NON_POSTED, -1));
++      wait_grants(100);
++      cycles(random_range(2, 9));
++      trigger_level[x] = 1'b1;
++      ur_wait(first, drain_effective() + 300);
++      check(outcome.exists(first[0]) && outcome[first[0]] == "U",
++            $sformatf("round %0d: read %0d to port %0d got no UR completion", round, first[0], x));
++      recover(16'h1 << x, 2000);
++      quiesce(2000);
++
++      // the set, contained at one edge
++      for (int p = 0; p < port_count; p++)
++        if (set[p])
++          repeat (random_range(1, 3)) begin
++            int unsigned number = send(sources[random_range(0, sources.size() - 1)], p, NON_POSTED, -1);
++            reads.push_back(number);
++            destination[number] = p;
++          end
++      wait_grants(200);
++      cycles(random_range(2, 9));
++      trigger_level |= set;
++      ur_wait(reads, drain_effective() + 600);
++      foreach (reads[i])
++        check(outcome.exists(reads[i]) && outcome[reads[i]] == "U",
++              $sformatf("round %0d: read %0d to port %0d got no UR completion", round, reads[i], destination[reads[i]]));
++
++      // the destinations in the order of their records, one entry for each run of records of one destination
++      reads.sort() with (record_time.exists(item) ? record_time[item] : 32'h7FFF_FFFF);
++      foreach (reads[i])
++        if (order.size() == 0 || order[order.size() - 1] != destination[reads[i]]) order.push_back(destination[reads[i]]);
++      for (int step = 1; step <= 16; step++) if (set[(x + step) % 16]) expected.push_back((x + step) % 16);
++      foreach (order[i]) seen = $sformatf("%s %0d", seen, order[i]);
++      foreach (expected[i]) wanted = $sformatf("%s %0d", wanted, expected[i]);
++      $display("UR order, round %0d: port %0d walked last, set %h, destinations in turn:%s", round, x, set, seen);
++      check(order == expected,
++            $sformatf("round %0d: UR completions by destination:%s after port %0d walked last, expected:%s", round, seen, x, wanted));
++      recover(set, 3000);
++      quiesce(2000);
++    end
++    cpl_mode = 0;
++  endtask
++
    // RANDOM
    task automatic test_random();
      int phases = 14;
-@@ -1930,6 +2024,7 @@
+@@ -1930,6 +2104,8 @@
        "deadlock": test_deadlock();
        "random": test_random();
        "trigger": test_trigger();
 +      "drain_floor": test_drain_floor();
++      "ur_order": test_ur_order();
        default: fail($sformatf("unknown test %s", name));
      endcase
    endtask

@@ -30,6 +30,11 @@ on their recorded runs (`doc/releases.rst`).
   frozen, and the fix lives in 1.1 and later.
 - Mutant survivor 30 of the locked bench of 1.x is caught at 1.000 ns only
   by a random run; the bench of 2.0 adds a test aimed at it (`fold`).
+- The locked bench (`tb/` with `eco/trigger.patch`), with which releases
+  1.0 to 1.4 were signed off, does not check the order in which the UR
+  engine takes destinations: an engine that starts its search below the
+  destination walked last, not above it, passes every run. The benches of
+  1.4.1 and 2.0 catch it with `ur_order` (run 033).
 - A path from a split register to the drain timers through another
   register is not seen by the spare mapping (`doc/design_review.rst`,
   RM-5).
