@@ -36,6 +36,7 @@ run stage reached                   WNS           TNS hold  overflow DRC      ce
 030 1.0, 1.4.1, 2.0 clean checkout  +21.0         0   +6.7  0        0        94,297 12,226 um² of cells, 60%
 031 2.0, 18 more DRC draws          n/a           n/a n/a   n/a      0        n/a    n/a
 032 interface rules, sign-off       +21.0         0   +6.7  0        0        94,297 12,226 um² of cells, 60%
+033 UR walk order test, sign-off    +21.0         0   +6.7  0        0        94,297 12,226 um² of cells, 60%
 === =============================== ============= === ===== ======== ======== ====== ==========================
 
 DRC counts the router's violations; 4 (deck) are the sign-off deck's markers.
@@ -91,3 +92,6 @@ Run 031 drew sign-off's DRC windows on the final layout of 2.0 with 18 more seed
 runs 028 and 029 about 258 of the 294 windows have been checked (``scripts/drc_windows.py``).
 Run 032 checked the interface rules of 1.4.1 and 2.0 against the RTL in directed simulations and passed the
 sign-offs of 2.0, 1.4.1 (both with ``--release``) and 1.0 in the work tree; its row gives the figures of 2.0.
+Run 033 added the test ``ur_order`` to the benches of 1.4.1 and 2.0, which fails on an engine that starts its search
+below the destination walked last, and passed the sign-offs of 2.0, 1.4.1 (both with ``--release``) and 1.0 in the
+work tree with it; its row gives the figures of 2.0.

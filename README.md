@@ -21,7 +21,10 @@ from a clean checkout (runs 025 and 030). 2.0 gives SIGNOFF PASS with
 which also signs off 1.0 and 1.4.1 (`--release`); every target of 2.0 is
 met and every own check passes but the reset check of 1.0. Releases 1.1 to
 1.4 are rebuilt there to their recorded checksums, their sign-off standing
-on their recorded runs (`doc/releases.rst`).
+on their recorded runs (`doc/releases.rst`). The benches of 1.4.1 and 2.0
+gained the test `ur_order` after those runs; `make signoff` in the work
+tree at 2d0029e passed both again with `--release`, and 1.0, with the same
+figures (run 033).
 
 **Open.**
 
